@@ -1,0 +1,112 @@
+Design review
+=============
+
+The plan was reviewed before design work by working concrete cases through it.
+Each fault below was shown with a failing case and fixed in the plan or the
+specification. The last column names the testbench run (``+test=NAME`` in
+tb/multicast_table_tb.sv), the Murphi model or the flow run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - O1
+     - READ granted in r, a lookup to the same bank in r+1 reloads the read register, so the second data beat carries the lookup's row
+     - high
+     - READ loads the pending row and sends both halves from there, held under back-pressure
+     - ``readwrite`` (READ with same-bank lookups and ``config_out_ready`` low)
+   * - O2
+     - Forwarding window undefined. With valid cleared at the write-back's grant, lookups granted in w-2 and w-1 return the new row and then the old one
+     - high
+     - Valid from the end of r+2 to the end of w+1
+     - ``window`` (lookups granted in r-1, r+1, w-1 and w+1), bank pipeline model
+   * - O3
+     - B0 bound with the sequencer at the west edge: a JOIN to a saturated bank takes 17 cycles
+     - medium
+     - Sequencer in the switch cluster, write-back asks from r+1 and is granted from r+2, counted 14
+     - ``backtoback``, B0 bench run (ECO)
+   * - O4
+     - A0 arbitration stated two ways (9-way round robin or update lowest), so model and RTL can differ
+     - medium
+     - Round robin over the 8 lanes, update fixed lowest in A0
+     - ``collide`` (update waits while the bank is saturated)
+   * - O5
+     - Restructured head loses a cycle after an idle gap (lookups in t and t+1 leave in t+6 and t+8)
+     - medium
+     - Next head is the prefetched entry if valid, else the arriving lookup
+     - ``burst`` on both RTL versions
+   * - L1
+     - Reset alone loses credits. A sender at 0 credits never sends again, and a lookup in the first cycle after reset is lost
+     - high
+     - Senders' counters share ``rst_n``, reset lag stated per port and edge
+     - ``reset``, credit link model
+   * - L2
+     - With 14 or 15 banks, group 0x00E has no bank and its lane stops
+     - high
+     - Invalid group retired at the head with an empty bitmap, commands get an error acknowledge
+     - Bank pipeline model. No bench run, because the design has 16 banks
+   * - L3
+     - Configuration packets unframed. After a reset in a WRITE, the next data beat is parsed as a header
+     - high
+     - Start and last bits on both streams, parser hunts for a start, bad packets are answered with an error and change nothing
+     - ``malformed``, ``reset``, credit link model
+   * - L4
+     - Clock gates block the synchronous reset. Egress valids behind a gate whose enable is unknown stay unknown
+     - medium
+     - Valid and control flops never gated, reset in every gate enable
+     - Four-state simulation after reset
+   * - L5
+     - B0 latency had no defined start or end (15 to 17 cycles)
+     - medium
+     - From start beat taken to response first presented, counted in the specification
+     - ``backtoback``, B0 bench run (ECO)
+   * - B1
+     - ``config_out_ready`` registered at its pin arrives a cycle late, so a beat is sent twice or lost
+     - medium
+     - ``config_out_ready`` unregistered, drives the output register's load enable
+     - ``readwrite`` (ready toggling every cycle), sign-off timing of that path
+   * - B2
+     - Port hold with ``-min`` 0: input registers 14 ps short at the fast corner before skew
+     - medium
+     - Hold buffers on the inputs and early-clocked outputs, in the cell budget
+     - Sign-off hold in both modes at the fast corner
+   * - B3
+     - SRAM input hold not budgeted: 63 ps needed against about 50 ps from a nearby flop, on 2,208 pins
+     - medium
+     - SRAM and its launching flops on one leaf buffer, RVT launch flops, hold buffers budgeted
+     - Sign-off hold at the fast corner, cell count after repair
+   * - B4
+     - Floorplan regions overfill the outline (a 20 um column plus 8 x 55 um places is 460 um in 440 um)
+     - medium
+     - West column only beside the SRAM row, bands sized after the margins
+     - Floorplan script and its check
+   * - B5
+     - SRAM power counted twice (6.55 mW instead of 4 mW)
+     - low
+     - Sign-off adds 1.5 mW to the view's 2.55 mW
+     - Sign-off power and IR
+   * - R1
+     - Two JOINs offered back to back to a saturated bank. The second is taken before the first is seen and waits behind it, 23 cycles against the bound of 16
+     - high
+     - Ready is high for one cycle at a time and stays low from a packet's last beat until its response has been taken
+     - ``backtoback``, credit link model
+   * - R2
+     - WRITE after READ in one bank. The READ leaves the pending row valid, and WRITE's first data beat makes it half of each row for lookups of the READ's row
+     - high
+     - READ clears valid after its second half, WRITE sets valid only when both halves are in
+     - ``readwrite`` (READ then WRITE under lookups), bank pipeline model
+   * - R3
+     - A0 may freeze with too little loop slack for the B0 gate. At +5 ps in A0, with 25 ps for the gate and its load, B0 lands at -20 ps with the database frozen
+     - medium
+     - A0's loop is held to a positive slack that covers the gate and its load, and the ECO is tried on A0's routed database before A0 is frozen
+     - Open until A0 is routed: loop slack in runs/, B0 timing after the ECO
+   * - R4
+     - An overlong packet is found only at the next start beat, after the command has changed the table
+     - medium
+     - ``config_in_last`` ends every packet, and a command starts only when last comes on the beat that its opcode needs
+     - ``malformed`` (long JOIN)

@@ -1,0 +1,224 @@
+Multicast group table: implementation plan
+==========================================
+
+The multicast group table turns a 12-bit group ID into the 128-port egress
+bitmap of that group. It serves the eight ingress pipes of a 25.6 Tb/s switch
+at up to one lookup per pipe per cycle and sits in the strip between the
+ingress pipes (north) and the egress replication engines (south). The table is
+split into 16 banks of 256 groups, one 256x128 SRAM each. A lookup's bank is
+its group's low four bits, so random groups spread evenly over the banks.
+
+The design is one flat level in ASAP7, clocked at 900 MHz (1.111 ns) at the SS
+corner (0.63 V, 100 C). The ports, packet formats and every cycle count that
+verification needs are in :doc:`interface`. This document covers how the
+block is built.
+
+Data flow
+---------
+
+A lookup enters its lane's port register under its north pin, waits in the
+lane until it is at the head, and asks its bank. Each bank has a switch that
+decodes which lane heads want it and grants one per cycle, round robin over
+the lanes, with the update engine last. The winner's row goes to the bank's
+SRAM, and the read data, possibly replaced by the bank's pending row, is held
+in the bank's read register. From there the response crossbar takes 16 bits
+for every egress pipe down to that pipe's place on the south edge, where the
+output registers sit under their pins.
+
+======= ================================ ================================================
+Stage   Where                            What happens
+======= ================================ ================================================
+L0      lane port register, north edge   ``lookup_*`` registered under their pins
+L1      lane storage                     written into the queue, or straight into the head
+L2      lane head and bank switch        head asks, round robin, grant back to the head
+L3      bank                             row address travels to the SRAM, SRAM samples
+L4      bank channel                     read data, pending-row forwarding, read register
+L5      egress place, south edge         slice select for every lane, output register
+L6      south pins                       ``egress_*`` driven
+======= ================================ ================================================
+
+A lookup presented in cycle t leaves in t+6 without a conflict. The
+requirement allows 7, so one cycle is in hand for later if placement needs a
+register between the switches and the banks.
+
+The issue loop
+--------------
+
+L2 can't be pipelined, because issue is single-cycle by architecture: a loser
+asks again in the next cycle, and a winner's next lookup may win in the
+following cycle. The path runs from a lane's head through the bank decode, the
+round robin of the wanted bank (with any pending update access) and the grant
+back to the head, which then selects its next entry. Across the 440 um outline
+that is the block's critical path.
+
+We build it twice, with the same behaviour at the ports.
+
+The first version follows the reference crossbar literally ("DX-Gt: Memory
+Management and Crossbar Switch Generator for Multiprocessor System-on-a-Chip",
+Shalan, Shin and Mooney, SASIMI 2003, the section on the crossbar switch and
+its round-robin arbiters). The lane storage is an 8-entry FIFO whose oldest
+entry is the head, the head's group is decoded inside the loop, and each bank
+switch is placed beside its bank. The worst loop runs from lane 0's head at the
+west end to bank 15's switch at the east end and back.
+
+The restructured version moves work out of the loop. The one-hot bank request
+is decoded when a lookup enters the head, all sixteen switches are clustered
+at the middle of the north band so that no loop wire is longer than half the
+width, and each switch returns one ``won`` bit per lane. The next head is
+chosen ahead of the loop (the prefetched entry if there is one, else the
+arriving lookup), so a win only steers one 2:1 mux. The lane holds a head, a
+prefetch register and a 6-entry queue, which is exactly the 8 lookups that its
+credits allow. An idle lane that receives lookups in two consecutive cycles is
+the case where a careless prefetch loses a cycle, so the testbench has it.
+
+The loop's worst slack at SS after placement is recorded for both versions in
+runs/.
+
+Units
+-----
+
+====================== ====== ===========================================================
+Unit                   Copies Contents
+====================== ====== ===========================================================
+``lookup_lane``        8      port registers, lane storage and head, credit return,
+                              issue register, tag and bank delay line to L5
+``bank_switch``        16     request decode, round robin over 8 lanes with the update
+                              access last, pointer, grant register toward the bank
+``table_bank``         16     ``table_sram``, pending row (128 bits, row, valid), bit
+                              modify, forwarding mux, read register, update bus taps
+``egress_slice``       8      16:1 slice select for 8 lanes, valid and tag, 200 output
+                              registers
+``update_engine``      1      configuration port registers, parser, command register,
+                              sequencer, response builder
+``table_sram``         16     wrapper of the kit's ``fakeram_256x128``
+``clock_gate``         many   wrapper of the kit's ICG cell, test enable on ``scan_en``
+``multicast_table``    1      top, wiring only
+====================== ====== ===========================================================
+
+Update engine
+~~~~~~~~~~~~~
+
+The configuration source sits across the die and is not reset with the table,
+so packets are framed by start and last bits. The parser and the response
+builder sit at the west edge beside the configuration pins. The sequencer
+sits with the switches, so that its requests and the grants it waits for are
+short wires.
+
+JOIN and LEAVE read the row into the bank's pending row, set or clear one
+port bit on the way in, and write the row back. The write-back asks from the
+cycle after the read's grant and is granted no earlier than two cycles after
+it, once the modified row is in the pending row. While the pending row is
+valid, a lookup of that row whose read data reaches the bank gets the pending
+row instead of the SRAM's stale word. The window is valid from the end of r+2
+to the end of w+1 (read granted in r, write-back in w), which gives every
+lookup granted after r the new row. WRITE streams its two data beats into the
+pending row with valid clear and sets valid with the row address once both
+halves are in. READ loads the pending row unchanged and sends both halves to
+the engine from there over the 64-bit return bus, which is an OR chain through
+the banks, and clears valid when the second half has gone. The pending row is
+kept in every bank so that forwarding stays local and no 128-bit bus crosses
+the die. This costs 2,192 mostly gated flops.
+
+Stepping B0 adds one rule in the switches: an update access that has waited 4
+cycles is granted ahead of the lanes, and the bank's pointer holds. It is a
+3-bit age counter in the sequencer and one gate per switch, so the switch
+cluster keeps room for it.
+
+Reset
+~~~~~
+
+Resets are synchronous, because the kit's scan flops have no asynchronous
+reset. ``rst_n`` is registered at the west edge, and that register's output
+reaches every control register within the next cycle. So the table enters and
+leaves reset a fixed number of cycles after the pin, as :doc:`interface`
+states per port. Valid and control flops are never behind a clock gate, and
+every gate's enable includes the reset.
+
+Size
+----
+
+The customer's estimate is 50,000 standard cells plus the sixteen SRAMs, and
+the locked ceiling is 100,000. The bank count may be 14 to 16 (at 256 groups a
+bank), and it is the parameter that moves the size most. The first synthesis
+fixes the count, and the figures and the choice of ``BANKS`` are recorded
+below and in runs/.
+
+Floorplan
+---------
+
+The outline is a 3:1 rectangle whose core gives 46% utilization, counting
+cells and macros. The SRAMs take 16 x 16.72 x 84 = 22,472 um2. With the
+first synthesis's cell area A, the core area is (22,472 + A) / 0.46 and its
+width three times its height.
+
+============ ========================== ==============================================
+Region       Size                       Contents
+============ ========================== ==============================================
+North band   full width, above the row  lane port registers under their pins in pipe
+                                        order, switch cluster and sequencer at the centre
+SRAM row     84 um high                 8 pairs, banks 0 to 15 west to east, the left
+                                        SRAM of a pair flipped (FN), the right upright
+                                        (N), pins facing a 14 um channel with both
+                                        banks' logic, 2 um blocked gaps between pairs
+West column  about 20 um wide           parser, response builder, configuration, reset
+                                        and scan port registers
+South band   full width, below the row  eight egress places of one eighth of the width
+============ ========================== ==============================================
+
+The SRAM's pins are all on one long edge, read data in the lower part, write
+data above it and address and controls at the top. So addresses come down
+from the north band and read data goes down to the south band, which is the
+data flow. Channels are at least 14 um wide so that their rows get taps.
+
+The response crossbar is the congested part. Each bank sends slice e of its
+row to egress place e, so 2,048 wires fan out and about half of them cross the
+die's vertical centre line. The SRAMs block M1 to M4 only, so the crossbar also
+runs on M5 to M7 over the SRAM row, and the power grid keeps M6 sparse there.
+
+North pins go in ingress pipe order, south pins are grouped by egress pipe in
+the egress neighbour's order, and the configuration, reset and scan pins are
+on the west edge. Nothing is on the east edge.
+
+Clocks and test
+---------------
+
+There is one clock. Mode ``func`` runs it at 1.111 ns with 33 ps of setup and
+8 ps of hold uncertainty, and mode ``shift`` at 10 ns with ``scan_en`` high.
+Capture is timed in ``func``. Full scan uses the kit's SDFH flops in 16 chains
+of about equal length, stitched by location after the first global placement,
+with all chain ports on the west edge.
+
+The clock enters at the middle of the north edge. A trunk on M6 and M7 runs
+along the die's horizontal centre line over the SRAM row with a tap for each
+SRAM pair column, and the tree builder makes the leaves under each tap. The
+SRAMs' clock pins hang on the register tree, each on the same leaf buffer as
+the flops that launch into it, because the SRAMs need 63 ps of input hold
+(50 ps, plus the 10% derate of their typical-only view and the 8 ps
+uncertainty). SRAM clocks are never gated. Port registers on all three pin
+edges must lie within 55 ps (5% of the period) of the mean clock arrival.
+
+Every port is budgeted against the mean clock arrival with a minimum external
+delay of 0, so the input registers need hold buffers at the fast corner. That
+is in the cell budget.
+
+Power
+-----
+
+Rails run on M1 and M2, straps on M5, M6 (sparse) and M7, and a top grid on
+M8 and M9 carries the block's supply pins on M9. Signals stay on M2 to M7.
+Static IR drop must stay within 2.5% of 0.7 V (17.5 mV) on each rail at the
+typical corner, with each SRAM at 4 mW (the view's 2.55 mW at 900 MHz plus
+1.5 mW added at sign-off). SLVT cells stay at or under 25% of all cells for the
+chip's leakage budget, and LVT is free.
+
+Verification
+------------
+
+The specification and a cycle-exact reference model come before the RTL. The
+self-checking testbench drives all ports, compares every output in every
+cycle with the model, and has one sustained run that measures the throughput
+(0.7 lookups per pipe per cycle on uniformly random groups plus one JOIN or
+LEAVE every 32 cycles, at least 5.5 lookups per cycle over 10,000 measured
+cycles) and gives the activity for power. The credit link, the configuration
+stream and the bank pipeline with forwarding are model-checked in Murphi
+(:doc:`model_check`).
