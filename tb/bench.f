@@ -1,0 +1,2 @@
+tb/multicast_table_model.sv
+tb/multicast_table_tb.sv
