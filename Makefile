@@ -1,0 +1,53 @@
+# Multicast group table
+BUILD ?= build
+THREADS ?= 4
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
+.PHONY: all sim function early ci ci-flow signoff clean
+all: pnr
+
+include tools/synth.mk
+include tools/equiv.mk
+include tools/pnr.mk
+include model/model.mk
+
+# testbench runs in Verilator, as sign-off builds them
+SIM_DIR := $(BUILD)/sim
+SIM_TESTS := workload collide window readwrite reset malformed backtoback burst random:1 random:2
+KIT_SEQ_MODEL := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+SIM_SOURCES := $(shell cat rtl/rtl.f tb/bench.f) sim/fakeram_256x128.v
+
+$(SIM_DIR)/bench: $(SIM_SOURCES)
+	@mkdir -p $(SIM_DIR)
+	verilator --binary --timing -Wno-fatal -Wno-SPECIFYIGN --timescale 1ns/1ps -j $(THREADS) \
+	    --top-module multicast_table_tb -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0" \
+	    -Mdir $(SIM_DIR)/obj -o ../bench $(SIM_SOURCES) $(KIT_SEQ_MODEL) > $(SIM_DIR)/build.log 2>&1 \
+	    || { tail -20 $(SIM_DIR)/build.log; exit 1; }
+
+sim: $(SIM_DIR)/bench
+	@status=0; for test in $(SIM_TESTS); do \
+	  name=$${test%%:*}; seed=$${test#*:}; [ "$$seed" = "$$test" ] && seed=1; \
+	  $(SIM_DIR)/bench +test=$$name +seed=$$seed > $(SIM_DIR)/$$name.$$seed.log 2>&1; \
+	  printf '%-12s seed %s  %s\n' $$name $$seed "$$(tail -1 $(SIM_DIR)/$$name.$$seed.log)"; \
+	  tail -1 $(SIM_DIR)/$$name.$$seed.log | grep -qx 'BENCH PASS' || status=1; \
+	done; exit $$status
+
+# sign-off groups that need only the sources
+function:
+	signoff run signoff/multicast_table.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/function
+
+# sign-off's constraint and tap checks on the placed layout
+early: pnr-place
+	signoff run signoff/multicast_table.toml --early $(PNR_DIR)/place.def --out $(BUILD)/signoff/early
+
+# the placed netlist with its scan chains is proved against the RTL
+$(PNR_DIR)/floorplan.stamp: $(SYNTH_NETLIST)
+
+ci-flow: pnr-place pnr-check pnr-check-bad pnr-picture
+	$(MAKE) equiv-scan SCAN_NETLIST=$(PNR_DIR)/place.v
+
+ci: function ci-flow early
+
+clean:
+	rm -rf $(BUILD)/*

@@ -1,0 +1,14 @@
+# First global placement, which the scan stitch orders the chains by
+
+source [file join [file dirname [info script]] setup.tcl]
+
+read_db $build_dir/scan_swap.odb
+load_timing
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+
+global_placement -timing_driven -routability_driven -density $place_density
+
+estimate_parasitics -placement
+check_stage 0
+report_stage global_place
+save_stage global_place

@@ -1,0 +1,24 @@
+# Layout picture for the documents, drawn by openroad from a DEF
+
+source [file join [file dirname [info script]] settings.tcl]
+
+read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+foreach vt $vt_flavors {
+  read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+read_lef $platform_dir/lef/$macro_master.lef
+read_def $::env(PICTURE_DEF)
+
+# Cells are under a pixel at this scale, so the placement shows as a density map over the macros and pins.
+gui::set_display_controls "Nets/Power" visible false
+gui::set_display_controls "Nets/Ground" visible false
+gui::set_heatmap Placement GridX 5
+gui::set_heatmap Placement GridY 5
+gui::set_display_controls "Heat Maps/Placement Density" visible true
+
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set dbu [$block getDbUnitsPerMicron]
+set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {expr {double($value) / $dbu}}]
+save_image -area $area -width 1600 $::env(PICTURE_PNG)
+exit

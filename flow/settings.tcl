@@ -1,0 +1,55 @@
+# Layout settings of the multicast table, by stage
+
+# design and kit
+set design_name   multicast_table
+set platform_dir  $::env(FLOW_HOME)/platforms/asap7
+set vt_flavors    {R L SL}
+set thread_count  6
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFL* DFFASR*}
+
+# floorplan
+set site_name      asap7sc7p5t
+set utilization    0.46
+set aspect_ratio   3.0
+set die_margin     2.16
+set north_band     18.0
+set west_column    20.0
+set west_column_min 15.0
+set pair_gap       2.0
+set channel_min    14.0
+set macro_halo_x   0.54
+set macro_halo_y   1.08
+set macro_master   fakeram_256x128
+set bank_count     16
+
+# pins
+set pin_layer_north M5
+set pin_layer_south M5
+set pin_layer_west  M4
+set pin_pipe_count  8
+
+# routing
+set min_routing_layer M2
+set max_routing_layer M7
+
+# taps
+set tap_master   TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# power grid
+set supply_pin_layer M9
+set strap_pitch_m5   5.4
+set strap_pitch_m6   21.6
+set strap_pitch_m7   10.8
+set strap_pitch_top  16.2
+set cut_pitch_m6_m7  0.078
+set cut_pitch_m8_m9  0.114
+set resistance_m8    8.4e-3
+set resistance_m9    8.9e-3
+
+# scan
+set scan_chain_count 16
+set scan_strip_width 10.8
+
+# placement
+set place_density   0.62

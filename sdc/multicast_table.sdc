@@ -1,0 +1,80 @@
+# Multicast group table: modes func and shift, chosen by SIGNOFF_MODE (default func)
+
+if {[info exists ::SIGNOFF_MODE]} {
+    set sdc_mode $::SIGNOFF_MODE
+} elseif {[info exists ::env(SIGNOFF_MODE)]} {
+    set sdc_mode $::env(SIGNOFF_MODE)
+} else {
+    set sdc_mode func
+}
+if {$sdc_mode ni {func shift}} {
+    error "multicast_table.sdc: mode '$sdc_mode' is neither func nor shift"
+}
+
+# The flow sources this file again after clock tree synthesis with ::clock_tree_built set to 1.
+# The clock is then propagated and the port budgets move to the registers' mean arrival.
+set tree_built [expr {[info exists ::clock_tree_built] && $::clock_tree_built}]
+
+# Clock clk
+set clock_period [dict get {func 1111 shift 10000} $sdc_mode]
+create_clock -name clk -period $clock_period [get_ports clk]
+set_clock_uncertainty -setup 33 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+if {$tree_built} {
+    set_propagated_clock [get_clocks clk]
+}
+
+# Scan enable
+if {$sdc_mode eq "func"} {
+    # Functional mode holds scan_en low, which leaves the scan paths untimed at the core clock.
+    set_case_analysis 0 [get_ports scan_en]
+} else {
+    # Shift mode holds scan_en high, so only the chains are timed, at 100 MHz.
+    set_case_analysis 1 [get_ports scan_en]
+}
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+set_load 10 [get_ports -filter "direction == output" config_*]
+
+# On-chip variation
+set_timing_derate -early -cell_delay -net_delay 0.95
+set_timing_derate -late -cell_delay -net_delay 1.05
+# The SRAM has a typical view only, so its delays get twice the margin.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x128]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x128]
+
+# Port budgets, counted from the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+if {$sdc_mode eq "func"} {
+    # North: lookups in, credits out
+    set lookup_in [get_ports -filter "direction == input" lookup_*]
+    set_input_delay {*}$outside -max 450 $lookup_in
+    set_input_delay {*}$outside -min 0 $lookup_in
+    set_output_delay {*}$outside -max 450 [get_ports lookup_credit*]
+    set_output_delay {*}$outside -min 0 [get_ports lookup_credit*]
+
+    # South: egress slices
+    set_output_delay {*}$outside -max 500 [get_ports egress_*]
+    set_output_delay {*}$outside -min 0 [get_ports egress_*]
+
+    # West: configuration stream, reset and scan ports
+    # config_out_ready is the one input with logic behind its pin, since it drives the load
+    # enable of the config_out register in the same cycle.
+    set west_in [get_ports -filter "direction == input" {config_* rst_n scan_*}]
+    set west_out [get_ports -filter "direction == output" {config_* scan_*}]
+    set_input_delay {*}$outside -max 600 $west_in
+    set_input_delay {*}$outside -min 0 $west_in
+    set_output_delay {*}$outside -max 600 $west_out
+    set_output_delay {*}$outside -min 0 $west_out
+} else {
+    # Every port at half the shift period
+    set shift_budget [expr {$clock_period / 2}]
+    set_input_delay {*}$outside -max $shift_budget [all_inputs -no_clocks]
+    set_input_delay {*}$outside -min 0 [all_inputs -no_clocks]
+    set_output_delay {*}$outside -max $shift_budget [all_outputs]
+    set_output_delay {*}$outside -min 0 [all_outputs]
+}
