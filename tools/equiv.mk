@@ -5,7 +5,14 @@ EQUIV_WALL ?= 3600
 EQUIV_GOLDEN_X ?= free
 # The placed netlist with scan, from the layout step
 SCAN_NETLIST ?=
-SCAN_LIBS ?= $(SYNTH_LIBS)
+# Layout repair may use every threshold flavour
+SCAN_LIBS ?= $(foreach vt,LVT RVT SLVT, \
+    $(ASAP7)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+    $(ASAP7)/lib/NLDM/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+    $(ASAP7)/lib/NLDM/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+    $(ASAP7)/lib/NLDM/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+    $(ASAP7)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
+    $(ASAP7)/lib/NLDM/fakeram_256x128.lib
 
 comma := ,
 space := $(subst ,, )
@@ -24,6 +31,9 @@ mode: replace
 golden_x: $(EQUIV_GOLDEN_X)
 coarse_cells: true
 clock: ['clk']
+# the reset pin reaches the registers through its own pin register
+reset: {rst_n: 0}
+reset_cycles: 2
 hints: ['in/stages']
 threads: $(THREADS)
 budget_wall_s: $(EQUIV_WALL)

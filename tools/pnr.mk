@@ -19,7 +19,7 @@ pnr_inputs_global_place = $(PNR_SDC)
 pnr_inputs_place        = $(PNR_SDC)
 
 .PHONY: pnr $(foreach stage,$(pnr_stages),pnr-$(subst _,-,$(stage))) \
-        pnr-picture pnr-check pnr-check-bad pnr-clean pnr-force
+        pnr-picture pnr-check pnr-check-bad pnr-clean pnr-force pnr-loop-slack
 
 pnr: pnr-place pnr-picture pnr-check
 
@@ -46,10 +46,23 @@ $(PNR_DIR)/%.stamp: pnr-force
 	  PNR_DIR=$(PNR_DIR) PNR_NETLIST=$(PNR_NETLIST) PNR_SDC=$(PNR_SDC) \
 	    $(pnr_command) flow/$*.tcl > $(PNR_DIR)/logs/$*.log 2>&1 \
 	    || { tail -n 20 $(PNR_DIR)/logs/$*.log; echo "pnr $*: failed"; exit 1; }; \
+	  if grep -E '^\[WARNING STA-[0-9]+\] .* not found' $(PNR_DIR)/logs/$*.log; then \
+	    echo "pnr $*: a constraint matches nothing"; exit 1; fi; \
 	  echo "pnr $*: done in $$(( $$(date +%s) - start )) s"; echo $$sum > $@; \
 	fi
 
 pnr-force:
+
+# worst slack of the issue loop on the placed layout
+pnr-loop-slack: $(PNR_DIR)/place.stamp
+	LOOP_STAGE=place PNR_DIR=$(PNR_DIR) PNR_SDC=$(PNR_SDC) $(pnr_command) flow/loop_slack.tcl \
+	    > $(PNR_DIR)/logs/loop_slack.log 2>&1 || { tail -n 20 $(PNR_DIR)/logs/loop_slack.log; exit 1; }
+	@cat $(PNR_DIR)/reports/loop_slack.txt
+
+# netlist of the placed layout, for the equivalence check
+$(PNR_DIR)/place.v: $(PNR_DIR)/place.stamp
+	PNR_DIR=$(PNR_DIR) $(pnr_command) flow/write_netlist.tcl > $(PNR_DIR)/logs/write_netlist.log 2>&1 \
+	    || { tail -n 20 $(PNR_DIR)/logs/write_netlist.log; exit 1; }
 
 # picture of the placed layout
 pnr-picture: $(PNR_DIR)/place.stamp

@@ -36,5 +36,6 @@ $(SYNTH_NETLIST): $(RTL_LIST) $(RTL_SOURCES) $(SDC) tools/synth.tcl
 	    gatesyn --run-record $(SYNTH_DIR)/run.json tools/synth.tcl \
 	    $(RTL_LIST) $(SDC) $(SYNTH_DIR) $(THREADS) > $(SYNTH_DIR)/synth.log 2>&1 \
 	    || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	@if grep -E 'SDC-002|not found' $(SYNTH_DIR)/synth.log; then echo "synth: a constraint was not applied"; exit 1; fi
 	@grep -h '\[FLOW-040\]' $(SYNTH_DIR)/synth.log >> $(SYNTH_DIR)/counts.txt
 	@cat $(SYNTH_DIR)/counts.txt
