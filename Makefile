@@ -29,8 +29,9 @@ sim: $(SIM_DIR)/bench
 	@status=0; for test in $(SIM_TESTS); do \
 	  name=$${test%%:*}; seed=$${test#*:}; [ "$$seed" = "$$test" ] && seed=1; \
 	  $(SIM_DIR)/bench +test=$$name +seed=$$seed > $(SIM_DIR)/$$name.$$seed.log 2>&1; \
-	  printf '%-12s seed %s  %s\n' $$name $$seed "$$(tail -1 $(SIM_DIR)/$$name.$$seed.log)"; \
-	  tail -1 $(SIM_DIR)/$$name.$$seed.log | grep -qx 'BENCH PASS' || status=1; \
+	  verdict=$$(grep -E '^BENCH (PASS|FAIL)' $(SIM_DIR)/$$name.$$seed.log | tail -1); \
+	  printf '%-12s seed %s  %s\n' $$name $$seed "$${verdict:-no verdict}"; \
+	  [ "$$verdict" = 'BENCH PASS' ] || status=1; \
 	done; exit $$status
 
 # sign-off groups that need only the sources

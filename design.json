@@ -6,6 +6,7 @@
     "rtl/table_sram.sv",
     "rtl/table_bank.sv",
     "rtl/bank_switch.sv",
+    "rtl/switch_cluster.sv",
     "rtl/lookup_lane.sv",
     "rtl/egress_slice.sv",
     "rtl/update_engine.sv",

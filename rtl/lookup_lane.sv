@@ -1,7 +1,9 @@
-// Ingress lane: lookups queue in an eight-entry FIFO whose oldest entry is the
-// head. The head asks the switch of its group's bank and pops on that switch's
-// grant, and the granted tag and bank travel down a delay line to the egress
-// stage. A head whose bank does not exist is retired without asking.
+// Ingress lane: lookups wait in arrival order in a head register, a prefetch
+// register and a six-entry queue. The head holds its bank request already
+// decoded, and the next head (the prefetched lookup, else the one in the port
+// register) is ready before the switches answer, so a win only selects between
+// the two. A head whose bank does not exist is retired without asking, and the
+// granted tag and bank travel down a delay line to the egress stage.
 module lookup_lane #(
   parameter int BANKS = 16
 ) (
@@ -12,9 +14,9 @@ module lookup_lane #(
   input  logic [11:0]      lookup_group,
   input  logic [7:0]       lookup_tag,
   output logic             lookup_credit,
-  output logic             head_valid,
-  output logic [11:0]      head_group,
-  input  logic [BANKS-1:0] bank_grant,
+  output logic [BANKS-1:0] head_request,
+  output logic [7:0]       head_row,
+  input  logic [BANKS-1:0] won,
   output logic             result_valid,
   output logic [7:0]       result_tag,
   output logic [3:0]       result_bank
@@ -22,23 +24,39 @@ module lookup_lane #(
 
   localparam logic [15:0] PRESENT = 16'((17'd1 << BANKS) - 17'd1);
 
-  logic        arrival_valid;
-  logic [11:0] arrival_group;
-  logic [7:0]  arrival_tag;
-  logic [11:0] entry_group [8];
-  logic [7:0]  entry_tag [8];
-  logic [2:0]  write_pointer;
-  logic [2:0]  read_pointer;
-  logic [3:0]  occupancy;
-  logic [7:0]  head_tag;
-  logic        head_missing;
-  logic        granted;
-  logic        issue_valid;
-  logic [7:0]  issue_tag;
-  logic [3:0]  issue_bank;
-  logic        transit_valid;
-  logic [7:0]  transit_tag;
-  logic [3:0]  transit_bank;
+  logic             arrival_valid;
+  logic [11:0]      arrival_group;
+  logic [7:0]       arrival_tag;
+  logic [11:0]      entry_group [6];
+  logic [7:0]       entry_tag [6];
+  logic [2:0]       queue_write;
+  logic [2:0]       queue_read;
+  logic [2:0]       queue_count;
+  logic             queue_used;
+  logic             queue_push;
+  logic             queue_pop;
+  logic [11:0]      refill_group;
+  logic [7:0]       refill_tag;
+  logic             prefetch_valid;
+  logic [11:0]      prefetch_group;
+  logic [7:0]       prefetch_tag;
+  logic             prefetch_take;
+  logic             next_valid;
+  logic [11:0]      next_group;
+  logic [7:0]       next_tag;
+  logic [BANKS-1:0] next_request;
+  logic             head_valid;
+  logic [3:0]       head_bank;
+  logic [7:0]       head_tag;
+  logic             head_missing;
+  logic             granted;
+  logic             advance;
+  logic             issue_valid;
+  logic [7:0]       issue_tag;
+  logic [3:0]       issue_bank;
+  logic             transit_valid;
+  logic [7:0]       transit_tag;
+  logic [3:0]       transit_bank;
 
   // port registers
   always_ff @(posedge clk) begin
@@ -54,15 +72,73 @@ module lookup_lane #(
     arrival_tag <= lookup_tag;
   end
 
-  // storage entries
-  for (genvar i = 0; i < 8; i++) begin : entry
+  // head and grant
+  assign head_missing = head_valid & ~PRESENT[head_bank];
+  assign granted = head_missing | (won != '0);
+  assign advance = ~head_valid | granted;
+
+  // next head
+  assign next_valid = prefetch_valid | arrival_valid;
+  assign next_group = prefetch_valid ? prefetch_group : arrival_group;
+  assign next_tag = prefetch_valid ? prefetch_tag : arrival_tag;
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      next_request[b] = next_valid & (next_group[3:0] == 4'(b));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      head_valid <= 1'b0;
+      head_request <= '0;
+    end else if (advance) begin
+      head_valid <= next_valid;
+      head_request <= next_request;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      head_bank <= next_group[3:0];
+      head_row <= next_group[11:4];
+      head_tag <= next_tag;
+    end
+  end
+
+  // prefetch
+  assign refill_group = queue_used ? entry_group[queue_read] : arrival_group;
+  assign refill_tag = queue_used ? entry_tag[queue_read] : arrival_tag;
+  assign prefetch_take = ~prefetch_valid | advance;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      prefetch_valid <= 1'b0;
+    end else if (prefetch_valid) begin
+      prefetch_valid <= ~advance | queue_used | arrival_valid;
+    end else begin
+      prefetch_valid <= ~advance & arrival_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (prefetch_take) begin
+      prefetch_group <= refill_group;
+      prefetch_tag <= refill_tag;
+    end
+  end
+
+  // An arrival is written at the write pointer whenever the prefetch is full,
+  // also when it goes on to the prefetch. That keeps the switches out of the
+  // gate enables, and the slot is free in either case.
+  for (genvar i = 0; i < 6; i++) begin : entry
     logic        entry_clk;
     logic [11:0] group;
     logic [7:0]  tag;
 
     clock_gate gate (
       .clk       (clk),
-      .enable    ((arrival_valid & (write_pointer == 3'(i))) | reset),
+      .enable    ((arrival_valid & prefetch_valid & (queue_write == 3'(i))) | reset),
       .scan_en   (scan_en),
       .gated_clk (entry_clk)
     );
@@ -76,27 +152,28 @@ module lookup_lane #(
     assign entry_tag[i] = tag;
   end
 
-  // head and grant
-  assign head_valid = occupancy != 4'd0;
-  assign head_group = entry_group[read_pointer];
-  assign head_tag = entry_tag[read_pointer];
-  assign head_missing = head_valid & ~PRESENT[head_group[3:0]];
-  assign granted = head_missing | (bank_grant != '0);
+  // queue pointers
+  assign queue_used = queue_count != 3'd0;
+  assign queue_pop = prefetch_valid & advance & queue_used;
+  assign queue_push = arrival_valid & prefetch_valid & (~advance | queue_used);
 
-  // pointers
   always_ff @(posedge clk) begin
     if (reset) begin
-      write_pointer <= 3'd0;
-      read_pointer <= 3'd0;
-      occupancy <= 4'd0;
+      queue_write <= 3'd0;
+      queue_read <= 3'd0;
+      queue_count <= 3'd0;
     end else begin
-      if (arrival_valid) begin
-        write_pointer <= write_pointer + 3'd1;
+      if (queue_push) begin
+        queue_write <= (queue_write == 3'd5) ? 3'd0 : queue_write + 3'd1;
       end
-      if (granted) begin
-        read_pointer <= read_pointer + 3'd1;
+      if (queue_pop) begin
+        queue_read <= (queue_read == 3'd5) ? 3'd0 : queue_read + 3'd1;
       end
-      occupancy <= occupancy + 4'(arrival_valid) - 4'(granted);
+      if (queue_push & ~queue_pop) begin
+        queue_count <= queue_count + 3'd1;
+      end else if (queue_pop & ~queue_push) begin
+        queue_count <= queue_count - 3'd1;
+      end
     end
   end
 
@@ -117,7 +194,7 @@ module lookup_lane #(
 
   always_ff @(posedge clk) begin
     issue_tag <= head_tag;
-    issue_bank <= head_group[3:0];
+    issue_bank <= head_bank;
     transit_tag <= issue_tag;
     transit_bank <= issue_bank;
     result_tag <= transit_tag;

@@ -27,10 +27,9 @@ module multicast_table #(
 );
 
   logic                    reset;
-  logic [7:0]              head_valid;
-  logic [95:0]             head_group;
-  logic [8*BANKS-1:0]      switch_grant;
-  logic [8*BANKS-1:0]      lane_grant;
+  logic [8*BANKS-1:0]      head_request;
+  logic [63:0]             head_row;
+  logic [8*BANKS-1:0]      won;
   logic [7:0]              result_valid;
   logic [63:0]             result_tag;
   logic [31:0]             result_bank;
@@ -75,41 +74,38 @@ module multicast_table #(
       .lookup_group  (lookup_group[12*p +: 12]),
       .lookup_tag    (lookup_tag[8*p +: 8]),
       .lookup_credit (lookup_credit[p]),
-      .head_valid    (head_valid[p]),
-      .head_group    (head_group[12*p +: 12]),
-      .bank_grant    (lane_grant[BANKS*p +: BANKS]),
+      .head_request  (head_request[BANKS*p +: BANKS]),
+      .head_row      (head_row[8*p +: 8]),
+      .won           (won[BANKS*p +: BANKS]),
       .result_valid  (result_valid[p]),
       .result_tag    (result_tag[8*p +: 8]),
       .result_bank   (result_bank[4*p +: 4])
     );
-
-    for (genvar b = 0; b < BANKS; b++) begin : grant
-      assign lane_grant[BANKS*p + b] = switch_grant[8*b + p];
-    end
   end
 
-  // banks with their switches
+  // bank switches
+  switch_cluster #(
+    .BANKS (BANKS)
+  ) switches (
+    .clk            (clk),
+    .reset          (reset),
+    .head_request   (head_request),
+    .head_row       (head_row),
+    .update_select  (update_select),
+    .update_request (update_request),
+    .update_write   (update_write),
+    .update_row     (update_row),
+    .won            (won),
+    .grant_valid    (grant_valid),
+    .grant_update   (grant_update),
+    .grant_write    (grant_write),
+    .grant_row      (grant_row)
+  );
+
+  // banks
   assign chain[64*BANKS +: 64] = 64'd0;
 
   for (genvar b = 0; b < BANKS; b++) begin : bank
-    bank_switch #(
-      .BANK (b)
-    ) switch (
-      .clk            (clk),
-      .reset          (reset),
-      .head_valid     (head_valid),
-      .head_group     (head_group),
-      .update_select  (update_select[b]),
-      .update_request (update_request),
-      .update_write   (update_write),
-      .update_row     (update_row),
-      .lane_grant     (switch_grant[8*b +: 8]),
-      .grant_valid    (grant_valid[b]),
-      .grant_update   (grant_update[b]),
-      .grant_write    (grant_write[b]),
-      .grant_row      (grant_row[8*b +: 8])
-    );
-
     table_bank bank (
       .clk           (clk),
       .reset         (reset),
