@@ -107,8 +107,18 @@ module lookup_lane #(
   end
 
   // prefetch
-  assign refill_group = queue_used ? entry_group[queue_read] : arrival_group;
-  assign refill_tag = queue_used ? entry_tag[queue_read] : arrival_tag;
+  // The read index never passes 5, and the select below keeps synthesis and
+  // equivalence from treating indices 6 and 7 as unknown.
+  always_comb begin
+    refill_group = arrival_group;
+    refill_tag = arrival_tag;
+    for (int i = 0; i < 6; i++) begin
+      if (queue_used & (queue_read == 3'(i))) begin
+        refill_group = entry_group[i];
+        refill_tag = entry_tag[i];
+      end
+    end
+  end
   assign prefetch_take = ~prefetch_valid | advance;
 
   always_ff @(posedge clk) begin
