@@ -7,6 +7,7 @@ export FLOW_HOME
 .PHONY: all sim function early ci ci-flow signoff clean
 all: pnr
 
+include tools/tools.mk
 include tools/synth.mk
 include tools/equiv.mk
 include tools/pnr.mk
@@ -34,13 +35,17 @@ sim: $(SIM_DIR)/bench
 	  [ "$$verdict" = 'BENCH PASS' ] || status=1; \
 	done; exit $$status
 
+SIGNOFF_JOBS ?= 6
+
 # sign-off groups that need only the sources
 function:
-	signoff run signoff/multicast_table.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/function
+	signoff run signoff/multicast_table.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
+	    --out $(BUILD)/signoff/function
 
 # sign-off's constraint and tap checks on the placed layout
 early: pnr-place
-	signoff run signoff/multicast_table.toml --early $(PNR_DIR)/place.def --out $(BUILD)/signoff/early
+	signoff run signoff/multicast_table.toml --early $(PNR_DIR)/place.def -j $(SIGNOFF_JOBS) \
+	    --out $(BUILD)/signoff/early
 
 # the placed netlist with its scan chains is proved against the RTL
 $(PNR_DIR)/floorplan.stamp: $(SYNTH_NETLIST)
@@ -49,6 +54,10 @@ ci-flow: pnr-place pnr-check pnr-check-bad pnr-picture
 	$(MAKE) equiv-scan SCAN_NETLIST=$(PNR_DIR)/place.v
 
 ci: function ci-flow early
+
+# the README's picture, drawn by flow/picture.tcl
+doc/layout_placed.png: pnr-picture
+	cp $(PNR_DIR)/place.png $@
 
 clean:
 	rm -rf $(BUILD)/*

@@ -119,7 +119,10 @@ cycle g+1, for each lookup of lane p granted in cycle g. The ingress pipe keeps
 a credit counter per lane, which is 8 after reset, falls by one for each lookup
 sent and rises by one for each cycle with ``lookup_credit[p]`` high. It sends
 only with a credit in hand. The counters must be reset by the same ``rst_n`` as
-the table (an integration rule).
+the table, registered once as the table registers it, so that every counter is
+set to 8 at the end of each cycle from t+1 to u (see Reset). This is an
+integration rule. A counter that takes ``rst_n`` without the register loses the
+credit of a lookup sent in cycle u.
 
 Lookup latency
 ~~~~~~~~~~~~~~
@@ -194,8 +197,9 @@ in cycle a is processed in cycle a+1.
 * Collecting, a beat without start is counted, and if it has last, the packet
   ends in this cycle. WRITE's second and third beats are its data.
 * Collecting, a beat with start ends the packet being collected, which is
-  answered with status 2 (wrong length). The start beat is held, and processed
-  as a hunting beat in the cycle after that response has been taken.
+  answered with an error. Its status follows the usual order, so it is 1 for an
+  unknown opcode and 2 (wrong length) otherwise. The start beat is held, and
+  processed as a hunting beat in the cycle after that response has been taken.
 
 A packet that ends in cycle p is checked in p. If its status is not OK, its
 one-beat response is presented from cycle p+1. Otherwise it starts as a

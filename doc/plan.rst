@@ -140,16 +140,41 @@ Size
 The customer's estimate is 50,000 standard cells plus the sixteen SRAMs, and
 the locked ceiling is 100,000. The bank count may be 14 to 16 (at 256 groups a
 bank), and it is the parameter that moves the size most. The first synthesis
-fixes the count, and the figures and the choice of ``BANKS`` are recorded
-below and in runs/.
+gave 31,517 cells and 8,320 flops with 16 banks (run 01). Fewer banks only
+take cells away, so ``BANKS = 16`` comes nearest to the estimate, and every
+group has a bank. The restructured RTL has 32,543 cells, 8,456 flops and 160
+clock gates, with 5,125 um2 of cell area after the scan swap.
+
+============================ ====== ==============================================
+Register group               Flops  Notes
+============================ ====== ==============================================
+Bank read registers          2,048  clock-gated, loaded by lookups only
+Pending rows                 2,048  clock-gated, plus 16 x 9 for row and valid
+Egress output registers      1,600  data clock-gated, valids never gated
+Lanes                        1,920  960 in the clock-gated queue entries
+Banks' read stage            160    row and kind of each SRAM read
+Switches                     288    pointers and grant registers
+Update engine                247
+============================ ====== ==============================================
+
 
 Floorplan
 ---------
 
 The outline is a 3:1 rectangle whose core gives 46% utilization, counting
 cells and macros. The SRAMs take 16 x 16.72 x 84 = 22,472 um2. With the
-first synthesis's cell area A, the core area is (22,472 + A) / 0.46 and its
-width three times its height.
+synthesized cell area A (by the LEF sizes, after the scan swap), the core area
+is (22,472 + A) / 0.46 and its width three times its height. The floorplan
+script derives it from the netlist. With A = 5,125 um2 the core is
+424.4 x 141.5 um (524 rows), 45.96% utilized, and the die adds 2.16 um on every
+side for 428.8 x 145.8 um.
+
+Across the width, the eight pairs take 8 x (2 x 16.72 um + channel) plus seven
+2.02 um gaps. Channels come first, because rows narrower than 14 um get no
+taps, and the west column gets what is left, up to 20 um. At this size that
+is a 15.34 um channel and a 19.93 um west column. Down the height, the north
+band is 18.06 um, the SRAM row 84 um plus 1.08 um halos, and the south band
+the remaining 39.4 um.
 
 ============ ========================== ==============================================
 Region       Size                       Contents

@@ -20,5 +20,5 @@ set block [ord::get_db_block]
 set die [$block getDieArea]
 set dbu [$block getDbUnitsPerMicron]
 set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {expr {double($value) / $dbu}}]
-save_image -area $area -width 1600 $::env(PICTURE_PNG)
+save_image -area $area -width 900 $::env(PICTURE_PNG)
 exit

@@ -1,0 +1,58 @@
+Runs 02 to 04: the issue loop before and after restructuring
+============================================================
+
+The issue loop runs from a lane's head through the bank switch's round robin
+and back to the lane's next-head state in one cycle. ``make pnr-loop-slack``
+times every path that starts and ends at a lane's storage or head register or
+a switch pointer, after placement at SS with 5% derates and 33 ps of setup
+uncertainty, and writes build/pnr/reports/loop_slack.txt.
+
+=== ========== ============================ ============ =====================
+Run Commit     RTL                          Loop slack   Worst placed WNS
+=== ========== ============================ ============ =====================
+02  0844ead    first version, literal       +52.6 ps     +4.9 ps
+03  744195d    restructured                 +37.7 ps     +6.0 ps
+04  1c513c8    restructured, refill select  +25.0 ps     +4.0 ps
+=== ========== ============================ ============ =====================
+
+Both versions pass the same ten testbench runs against the same model, and a
+random comparison of their ports, cycle by cycle, found no difference.
+
+Run 02 (first version)::
+
+  Startpoint: lane[7].lane.read_pointer[1]
+  Endpoint: lane[2].lane.occupancy[3]
+    985.0   data arrival time
+     52.6   slack (MET)
+
+The path is 24 gates deep: the FIFO's read mux, the bank decode in the switch,
+the round robin, the grant OR and the occupancy adder. Its wires are short,
+because the placer packs the whole logic (5,100 um2 of cells in a 60,000 um2
+core) into the middle of the die at a density of 0.62. So the lanes and the
+switches sit together whether the RTL places the switch beside its bank or
+not, and the loop is limited by gate depth, not by the width of the die.
+
+Run 03 (restructured) moves the bank decode ahead of the loop and clusters the
+switches, but its worst loop path is longer in gates::
+
+  Startpoint: switches.bank[9].switch.pointer[2]
+  Endpoint: lane[0].lane.queue_count[0]
+    1012.2   data arrival time
+      25.0   slack (MET)
+
+It runs from a switch pointer through six levels of round robin to the lane's
+16-input OR of ``won`` bits (four levels) and on into the queue count. The
+2:1 head mux is off the critical path, but the queue pointers still wait for
+the win. Run 03 also showed that the lane indexed its 6-entry queue with a
+3-bit pointer, which left indices 6 and 7 as unknown values in synthesis. The
+equivalence check of the placed netlist could not settle them within an hour
+(INCONCLUSIVE). Run 04 selects the entry explicitly, which proves equal in
+25 s, and the placer's different start gives +25.0 ps on the loop.
+
+Both versions meet the placement target (WNS no worse than -55 ps) with
+positive slack. The restructured loop is not yet faster, because its limit is
+logic depth. The next step is to take the queue and pointer updates off the
+win, so that ``won`` only selects between precomputed next states, and to keep
+the round robin's priority as a registered mask. Stepping B0 will add one gate
+to every switch's ``won`` logic, about 25 ps, so the A0 loop must keep a
+clear margin above that before A0 is frozen.

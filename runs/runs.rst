@@ -1,0 +1,61 @@
+Runs
+====
+
+Every run that decided something, newest last. Slacks are at the SS corner
+(0.63 V, 100 C) in ps. Placement runs use ideal clocks and estimated wires, so
+their hold figure is only a first look. Each record is in the file named in
+the last column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold WNS
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - 01
+     - 0844ead
+     - synthesis
+     - +4.4
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 27,016 (5,001 in cells)
+     - :doc:`01_first_synthesis`
+   * - 02
+     - 0844ead
+     - placement
+     - +4.9
+     - 0
+     - -5.0
+     - n/a
+     - n/a
+     - 29,247
+     - :doc:`02_issue_loop`
+   * - 03
+     - 744195d
+     - placement
+     - +6.0
+     - 0
+     - -5.4
+     - n/a
+     - n/a
+     - 29,396
+     - :doc:`02_issue_loop`
+   * - 04
+     - 1c513c8
+     - placement
+     - +4.0
+     - 0
+     - -5.2
+     - n/a
+     - n/a
+     - 29,396
+     - :doc:`02_issue_loop`
