@@ -15,7 +15,7 @@ include model/model.mk
 
 # testbench runs in Verilator, as sign-off builds them
 SIM_DIR := $(BUILD)/sim
-SIM_TESTS := workload collide window readwrite reset malformed backtoback burst random:1 random:2
+SIM_TESTS := workload collide window readwrite reset malformed backtoback burst bits random:1 random:2
 KIT_SEQ_MODEL := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 SIM_SOURCES := $(shell cat rtl/rtl.f tb/bench.f) sim/fakeram_256x128.v
 

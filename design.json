@@ -44,6 +44,7 @@
       "+test=malformed",
       "+test=backtoback",
       "+test=burst",
+      "+test=bits",
       "+test=random +seed=1",
       "+test=random +seed=2"
     ]

@@ -159,6 +159,18 @@ module multicast_table_tb;
   int writeback_at_t;
   int writeback_after_t;
 
+  // port bit sweep
+  bit bit_set [16][128];
+  bit bit_cleared [16][128];
+  bit change_on;
+  bit [3:0] change_opcode;
+  bit [11:0] change_group;
+  bit [6:0] change_port;
+  bit change_before;
+  bit change_after;
+  int change_r;
+  int change_lookups;
+
   // clock
   initial begin
     realtime high_time;
@@ -915,6 +927,8 @@ module multicast_table_tb;
       check(track_r > join_p + 150, "update read grant");
       check(hits_bank(track_r - 1, 9) == 1 && hits_bank(track_r, 9) == 0, "update read not in the first free cycle");
       check(update_latency_last > 150, "update latency on a saturated bank");
+      check_equal(track_w, track_r + 2, "write-back after the first free cycle");
+      check_equal(last_header_cycle(), track_r + 5, "acknowledge after the first free cycle");
       $display("collide: update read granted %0d cycles after its packet, latency %0d", track_r - join_p, update_latency_last);
     end
 
@@ -986,6 +1000,55 @@ module multicast_table_tb;
     wait_requests_done();
   endtask
 
+  // WRITE beats in a, a+2 and a+4 (p = a+5), lanes on the bank in a+7 to a+10
+  task automatic window_write_held(bit [11:0] group, bit [11:0] other);
+    int a;
+    wait_requests_done();
+    wait_cycles(3);
+    a = plan_beat();
+    send_write(group, random_row(), a, 1);
+    request(3, group, a + 5, 1);
+    request(3, other, a + 6, 1);
+    request(3, group, a + 7, 1);
+    request(3, group, a + 8, 1);
+    wait_requests_done();
+    check_equal(track_p, a + 5, "held WRITE packet end");
+    check_equal(track_w, a + 11, "held WRITE write-back grant");
+    check_equal(last_header_cycle(), a + 14, "held WRITE acknowledge");
+  endtask
+
+  // JOIN of port 0 with one group on two lanes in a+1, granted in r+1 and r+2
+  task automatic window_forward(bit [11:0] group);
+    int a;
+    int lanes [2];
+    int order [$];
+    wait_requests_done();
+    send_write(group, random_row() & ~128'd1);
+    wait_config_idle();
+    wait_cycles(3);
+    clear_logs();
+    a = plan_beat();
+    lanes = '{1, 5};
+    send_join(group, 7'd0, a, 1);
+    request(lanes[0], group, a + 1, 1);
+    request(lanes[1], group, a + 1, 1);
+    for (int c = a + 7; c <= a + 8; c++) begin
+      wait_until(c);
+      foreach (lanes[n]) begin
+        if (egress_valid[lanes[n]] === 1'b1) begin
+          order.push_back(lanes[n]);
+          check(egress_ports[16 * lanes[n]] === 1'b1, $sformatf("port 0 of the lane %0d result in %0d", lanes[n], c));
+        end
+      end
+      check_equal(order.size(), c - a - 6, $sformatf("forwarded results by %0d", c));
+    end
+    wait_requests_done();
+    check_equal(track_r, a + 2, "JOIN read grant");
+    check_equal(hits_at(a + 3, group), 1, "lookups granted in r+1");
+    check_equal(hits_at(a + 4, group), 1, "lookups granted in r+2");
+    check_equal(track_w, a + 5, "JOIN write-back behind the second lane");
+  endtask
+
   task automatic test_window();
     bit [11:0] groups [$];
     bit [11:0] group;
@@ -1004,6 +1067,8 @@ module multicast_table_tb;
     for (int shape = 0; shape < 4; shape++) begin
       window_write(group, shape);
     end
+    window_write_held(group, other);
+    window_forward(group);
 
     // the same under load on other banks and a stalled response
     offer(300, OFFER_UNIFORM);
@@ -1034,7 +1099,9 @@ module multicast_table_tb;
     bit [11:0] first;
     bit [11:0] second;
     bit [11:0] third;
+    bit [7:0] join_seq;
     int a;
+    int k;
     start_run();
     sink_mode = SINK_ALWAYS;
     first = {8'd10, 4'd3};
@@ -1058,6 +1125,24 @@ module multicast_table_tb;
     send_write(third, random_row(), a, 1);
     wait_config_idle();
     check_equal(last_header_cycle(), a + 10, "WRITE acknowledge without lookups");
+
+    // ready stays low until the held acknowledge is taken in k, high in k+2
+    wait_cycles(3);
+    clear_logs();
+    sink_mode = SINK_NEVER;
+    a = plan_beat();
+    send_join(second, 7'd12, a, 1);
+    join_seq = seq_count;
+    send_read(second);
+    wait_until(a + 20);
+    sink_mode = SINK_ALWAYS;
+    wait_config_idle();
+    k = ack_taken[join_seq];
+    check(k > a + 20, "JOIN acknowledge held");
+    foreach (ready_log[n]) begin
+      check(ready_log[n] <= a || ready_log[n] >= k + 2, $sformatf("config_in_ready high in %0d while busy", ready_log[n]));
+    end
+    check(taken_log.size() > 1 && taken_log[1] == k + 2, "beat after the acknowledge taken in k+2");
 
     // back-pressure patterns
     for (int mode = SINK_RANDOM; mode <= SINK_NEVER; mode++) begin
@@ -1143,6 +1228,59 @@ module multicast_table_tb;
     wait_all_idle();
   endtask
 
+  // base is cycle 0, t = base + 10 and u = base + 14
+  task automatic credit_reset(bit [11:0] group);
+    int base;
+    int t;
+    int last;
+    wait_all_idle();
+    wait_cycles(3);
+    clear_logs();
+    base = cycle + 2;
+    t = base + 10;
+    for (int k = 7; k <= 10; k++) begin
+      request(0, group, base + k, 1);
+    end
+    request(0, group, base + 14, 1);
+    wait_until(t - 1);
+    rst_next = 0;
+    wait_cycles(4);
+    rst_next = 1;
+    next_cycle();
+    check_lane_log(0, '{t, t + 1}, 1, "credits due by t+1");
+    check_equal(credit_count[0], 8, "lane 0 credit counter after reset");
+    check_equal(model.lane_count[0], 0, "lane 0 entries after reset");
+
+    // the lane takes eight again
+    clear_logs();
+    for (int k = 1; k <= 8; k++) begin
+      request(0, group, cycle + k, 1);
+    end
+    wait_lookups_idle();
+    wait_cycles(2);
+    check_equal(credit_log[0].size(), 8, "lane 0 credits after reset");
+    check_equal(credit_count[0], 8, "lane 0 credit counter refilled");
+
+    // The grant in the single reset cycle t still pulses in t+1, which the
+    // counter must absorb because it is reset on the registered rst_n.
+    wait_cycles(3);
+    clear_logs();
+    t = cycle + 6;
+    request(0, group, t - 2, 1);
+    wait_until(t - 1);
+    rst_next = 0;
+    next_cycle();
+    rst_next = 1;
+    wait_cycles(8);
+    check(grant_history[t % HISTORY][0], "lookup granted in the reset cycle");
+    check_lane_log(0, '{t + 1}, 1, "credit of the grant in t");
+    check_equal(egress_log[0].size(), 0, "result of the grant in t");
+    check_equal(credit_count[0], 8, "lane 0 credit counter after a one-cycle reset");
+    last = credit_log[0].size();
+    wait_cycles(4);
+    check_equal(credit_log[0].size(), last, "credit pulse after a one-cycle reset");
+  endtask
+
   task automatic test_reset();
     bit [11:0] groups [$];
     int u;
@@ -1209,6 +1347,9 @@ module multicast_table_tb;
     check_equal(last_header_cycle(), u + 9, "JOIN acknowledge after reset");
     check_lane_log(3, '{u + 7}, 0, "lookup in u+1");
     wait_all_idle();
+
+    // credits across a reset of four cycles, lookups in t and u dropped
+    credit_reset(target);
 
     // reset at every point of a command
     for (int delay = 0; delay < 11; delay++) begin
@@ -1485,6 +1626,124 @@ module multicast_table_tb;
     wait_cycles(8);
   endtask
 
+  // every port bit of every bank set by JOIN and cleared by LEAVE
+  function automatic void close_change();
+    int bank;
+    if (change_on && change_r >= 0 && change_lookups > 0) begin
+      bank = int'(change_group[3:0]);
+      if (change_opcode == OP_JOIN && !change_before && change_after) begin
+        bit_set[bank][change_port] = 1;
+      end
+      if (change_opcode == OP_LEAVE && change_before && !change_after) begin
+        bit_cleared[bank][change_port] = 1;
+      end
+    end
+    change_on = 0;
+  endfunction
+
+  // A bit counts only when the model saw it flip from a known value and a lookup of the
+  // group was granted after the point of change, so that the model judged the new bit.
+  function automatic void follow_change();
+    bit [127:0] row;
+    bit [127:0] known;
+    if (model.event_packet_end) begin
+      close_change();
+      if (model.event_status == STATUS_OK && (model.event_opcode == OP_JOIN || model.event_opcode == OP_LEAVE)) begin
+        change_on = 1;
+        change_opcode = model.event_opcode;
+        change_group = model.event_command_group;
+        change_port = model.command_port;
+        row = model.view_row(change_group);
+        known = model.view_known(change_group);
+        change_before = row[change_port] && known[change_port];
+        change_after = 0;
+        change_r = -1;
+        change_lookups = 0;
+        if (!known[change_port]) begin
+          change_on = 0;
+        end
+      end
+    end
+    if (change_on && model.event_read_grant) begin
+      change_r = cycle;
+      change_after = model.pending_row[change_port] && model.pending_known[change_port];
+    end
+    if (change_on && change_r >= 0 && cycle > change_r) begin
+      for (int p = 0; p < 8; p++) begin
+        if (model.event_grant[p] && model.event_group[p] == change_group) begin
+          change_lookups++;
+        end
+      end
+    end
+  endfunction
+
+  // Probes go in a+1 (granted in r+1, from the pending row) and a+5 (granted after the
+  // write, from the SRAM), which keeps them off the update's slots in r and w.
+  function automatic void probe_change();
+    bit [3:0] opcode;
+    bit [11:0] group;
+    int lane;
+    if (config_in_valid && config_in_ready === 1'b1 && config_in_start) begin
+      opcode = config_in_data[11:8];
+      group = config_in_data[27:16];
+      if (opcode == OP_JOIN || opcode == OP_LEAVE) begin
+        lane = (int'(group[3:0]) + int'(config_in_data[38:32])) % 8;
+        request(lane, group, cycle + 1, 1);
+        request((lane + 4) % 8, group, cycle + 5, 1);
+      end
+    end
+  endfunction
+
+  task automatic test_bits();
+    bit [11:0] group;
+    int set_count;
+    int clear_count;
+    start_run();
+    sink_mode = SINK_ALWAYS;
+    change_on = 0;
+    for (int bank = 0; bank < 16; bank++) begin
+      for (int port = 0; port < 128; port++) begin
+        bit_set[bank][port] = 0;
+        bit_cleared[bank][port] = 0;
+      end
+    end
+
+    // zeros, then JOIN from port 0 up; ones, then LEAVE from port 0 up
+    for (int bank = 0; bank < 16; bank++) begin
+      group = {8'(16 * bank + 3), 4'(bank)};
+      send_write(group, '0);
+      for (int port = 0; port < 128; port++) begin
+        send_join(group, 7'(port));
+      end
+      send_read(group);
+      send_write(group, '1);
+      for (int port = 0; port < 128; port++) begin
+        send_leave(group, 7'(port));
+      end
+      send_read(group);
+    end
+    do begin
+      next_cycle();
+      probe_change();
+      follow_change();
+    end while (beat_queue.size() > 0 || !model.idle() || !lanes_quiet());
+    close_change();
+
+    set_count = 0;
+    clear_count = 0;
+    for (int bank = 0; bank < 16; bank++) begin
+      for (int port = 0; port < 128; port++) begin
+        set_count += int'(bit_set[bank][port]);
+        clear_count += int'(bit_cleared[bank][port]);
+      end
+    end
+    $display("bits: %0d of 2048 bank/port bits set by JOIN, %0d of 2048 cleared by LEAVE, each judged by a lookup",
+             set_count, clear_count);
+    check_equal(set_count, 2048, "bank/port bits set");
+    check_equal(clear_count, 2048, "bank/port bits cleared");
+    wait_cycles(8);
+  endtask
+
   // mixed random traffic
   function automatic void random_command();
     bit [11:0] group;
@@ -1584,7 +1843,11 @@ module multicast_table_tb;
       rng_state = 1;
     end
     cycle = -1;
-    cycle_limit = test_name == "workload" ? 20000 : 8000;
+    case (test_name)
+      "workload": cycle_limit = 20000;
+      "bits": cycle_limit = 45000;
+      default: cycle_limit = 8000;
+    endcase
     mismatches = 0;
     failures = 0;
     rst_next = 0;
@@ -1665,6 +1928,7 @@ module multicast_table_tb;
       "backtoback": test_backtoback();
       "burst": test_burst();
       "random": test_random();
+      "bits": test_bits();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
