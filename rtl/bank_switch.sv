@@ -1,9 +1,10 @@
 // Bank switch: grants one of the lane heads asking this bank in each cycle, in
 // round-robin order from the pointer, and gives a cycle in which no lane asks
-// to the update engine. Each won bit is one AND of the lane's request with the
-// inverted OR of the requests ahead of it, and the pointer, the update grant and
-// the grant register depend on the won bits only, so a bank-wide hold can be
-// added as one more input of that AND.
+// to the update engine. The pointer is held as a mask of the lanes at or after
+// it, so the order between any two lanes is one gate on registers. Each won bit
+// is one AND of the lane's request with the inverted OR of the requests ahead
+// of it, and the mask, the update grant and the grant register depend on the
+// won bits only, so a bank-wide hold can be added as one more input of that AND.
 module bank_switch (
   input  logic        clk,
   input  logic        reset,
@@ -20,19 +21,27 @@ module bank_switch (
   output logic [7:0]  grant_row
 );
 
-  logic [2:0] pointer;
+  logic [6:0] pointer_mask;
+  logic [7:0] order;
   logic [7:0] ahead;
+  logic [6:0] mask_next;
   logic       won_any;
-  logic [2:0] winner;
   logic [7:0] lane_row;
   logic       update_grant;
+
+  // Bit q of the mask is set when lane q is at or after the pointer. Lane 7
+  // always is, so its bit is not stored.
+  assign order = {1'b1, pointer_mask};
 
   // round robin
   always_comb begin
     for (int p = 0; p < 8; p++) begin
       ahead[p] = 1'b0;
-      for (int q = 0; q < 8; q++) begin
-        ahead[p] = ahead[p] | (request[q] & ((3'(q) - pointer) < (3'(p) - pointer)));
+      for (int q = 0; q < p; q++) begin
+        ahead[p] = ahead[p] | (request[q] & (order[q] | ~order[p]));
+      end
+      for (int q = p + 1; q < 8; q++) begin
+        ahead[p] = ahead[p] | (request[q] & order[q] & ~order[p]);
       end
     end
   end
@@ -40,14 +49,20 @@ module bank_switch (
   assign won = request & ~ahead;
   assign won_any = won != 8'd0;
 
-  // winner and its row
+  // mask after a win
   always_comb begin
-    winner = 3'd0;
+    for (int q = 0; q < 7; q++) begin
+      mask_next[q] = won[7];
+      for (int w = 0; w < q; w++) begin
+        mask_next[q] = mask_next[q] | won[w];
+      end
+    end
+  end
+
+  // winner's row
+  always_comb begin
     lane_row = 8'd0;
     for (int p = 0; p < 8; p++) begin
-      if (won[p]) begin
-        winner = 3'(p);
-      end
       lane_row = lane_row | (head_row[8*p +: 8] & {8{won[p]}});
     end
   end
@@ -59,13 +74,13 @@ module bank_switch (
   // grant register
   always_ff @(posedge clk) begin
     if (reset) begin
-      pointer <= 3'd0;
+      pointer_mask <= 7'h7f;
       grant_valid <= 1'b0;
       grant_update <= 1'b0;
       grant_write <= 1'b0;
     end else begin
       if (won_any) begin
-        pointer <= winner + 3'd1;
+        pointer_mask <= mask_next;
       end
       grant_valid <= won_any | update_grant;
       grant_update <= update_grant;

@@ -1,9 +1,9 @@
 // Ingress lane: lookups wait in arrival order in a head register, a prefetch
 // register and a six-entry queue. The head holds its bank request already
-// decoded, and the next head (the prefetched lookup, else the one in the port
-// register) is ready before the switches answer, so a win only selects between
-// the two. A head whose bank does not exist is retired without asking, and the
-// granted tag and bank travel down a delay line to the egress stage.
+// decoded, and every register of the lane has its next value ready for both a
+// stall and an advance before the switches answer, so a win only selects
+// between the two. A head whose bank does not exist is retired without asking,
+// and the granted tag and bank travel down a delay line to the egress stage.
 module lookup_lane #(
   parameter int BANKS = 16
 ) (
@@ -33,8 +33,16 @@ module lookup_lane #(
   logic [2:0]       queue_read;
   logic [2:0]       queue_count;
   logic             queue_used;
-  logic             queue_push;
-  logic             queue_pop;
+  logic [2:0]       write_successor;
+  logic [2:0]       read_successor;
+  logic             stall_push;
+  logic             advance_push;
+  logic             advance_pop;
+  logic [2:0]       stall_write;
+  logic [2:0]       advance_write;
+  logic [2:0]       advance_read;
+  logic [2:0]       stall_count;
+  logic [2:0]       advance_count;
   logic [11:0]      refill_group;
   logic [7:0]       refill_tag;
   logic             prefetch_valid;
@@ -45,6 +53,7 @@ module lookup_lane #(
   logic [11:0]      next_group;
   logic [7:0]       next_tag;
   logic [BANKS-1:0] next_request;
+  logic             next_missing;
   logic             head_valid;
   logic [3:0]       head_bank;
   logic [7:0]       head_tag;
@@ -73,7 +82,6 @@ module lookup_lane #(
   end
 
   // head and grant
-  assign head_missing = head_valid & ~PRESENT[head_bank];
   assign granted = head_missing | (won != '0);
   assign advance = ~head_valid | granted;
 
@@ -88,12 +96,16 @@ module lookup_lane #(
     end
   end
 
+  assign next_missing = next_valid & ~PRESENT[next_group[3:0]];
+
   always_ff @(posedge clk) begin
     if (reset) begin
       head_valid <= 1'b0;
+      head_missing <= 1'b0;
       head_request <= '0;
     end else if (advance) begin
       head_valid <= next_valid;
+      head_missing <= next_missing;
       head_request <= next_request;
     end
   end
@@ -124,10 +136,10 @@ module lookup_lane #(
   always_ff @(posedge clk) begin
     if (reset) begin
       prefetch_valid <= 1'b0;
-    end else if (prefetch_valid) begin
-      prefetch_valid <= ~advance | queue_used | arrival_valid;
+    end else if (advance) begin
+      prefetch_valid <= prefetch_valid & (queue_used | arrival_valid);
     end else begin
-      prefetch_valid <= ~advance & arrival_valid;
+      prefetch_valid <= prefetch_valid | arrival_valid;
     end
   end
 
@@ -164,26 +176,32 @@ module lookup_lane #(
 
   // queue pointers
   assign queue_used = queue_count != 3'd0;
-  assign queue_pop = prefetch_valid & advance & queue_used;
-  assign queue_push = arrival_valid & prefetch_valid & (~advance | queue_used);
+  assign write_successor = (queue_write == 3'd5) ? 3'd0 : queue_write + 3'd1;
+  assign read_successor = (queue_read == 3'd5) ? 3'd0 : queue_read + 3'd1;
+
+  // An advance pushes only when it also pops, so it never grows the queue.
+  assign stall_push = arrival_valid & prefetch_valid;
+  assign advance_push = stall_push & queue_used;
+  assign advance_pop = prefetch_valid & queue_used;
+
+  assign stall_write = stall_push ? write_successor : queue_write;
+  assign stall_count = stall_push ? queue_count + 3'd1 : queue_count;
+  assign advance_write = advance_push ? write_successor : queue_write;
+  assign advance_read = advance_pop ? read_successor : queue_read;
+  assign advance_count = (advance_pop & ~advance_push) ? queue_count - 3'd1 : queue_count;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       queue_write <= 3'd0;
       queue_read <= 3'd0;
       queue_count <= 3'd0;
+    end else if (advance) begin
+      queue_write <= advance_write;
+      queue_read <= advance_read;
+      queue_count <= advance_count;
     end else begin
-      if (queue_push) begin
-        queue_write <= (queue_write == 3'd5) ? 3'd0 : queue_write + 3'd1;
-      end
-      if (queue_pop) begin
-        queue_read <= (queue_read == 3'd5) ? 3'd0 : queue_read + 3'd1;
-      end
-      if (queue_push & ~queue_pop) begin
-        queue_count <= queue_count + 3'd1;
-      end else if (queue_pop & ~queue_push) begin
-        queue_count <= queue_count - 3'd1;
-      end
+      queue_write <= stall_write;
+      queue_count <= stall_count;
     end
   end
 
