@@ -99,12 +99,12 @@ tb/multicast_table_tb.sv), the Murphi model or the flow run that covers it.
      - WRITE after READ in one bank. The READ leaves the pending row valid, and WRITE's first data beat makes it half of each row for lookups of the READ's row
      - high
      - READ clears valid after its second half, WRITE sets valid only when both halves are in
-     - ``readwrite`` (READ then WRITE under lookups), bank pipeline model
+     - ``readwrite`` (READ then WRITE under lookups), ``bits``, bank pipeline model
    * - R3
      - A0 may freeze with too little loop slack for the B0 gate. At +5 ps in A0, with 25 ps for the gate and its load, B0 lands at -20 ps with the database frozen
      - medium
      - A0's loop is held to a positive slack that covers the gate and its load, and the ECO is tried on A0's routed database before A0 is frozen
-     - Open until A0 is routed: loop slack in runs/, B0 timing after the ECO
+     - Loop slack +116.3 ps at placement (runs/02_issue_loop.rst). Open until A0 is routed and the ECO is tried on it
    * - R4
      - An overlong packet is found only at the next start beat, after the command has changed the table
      - medium

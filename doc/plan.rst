@@ -68,11 +68,14 @@ width, and each switch returns one ``won`` bit per lane. The next head is
 chosen ahead of the loop (the prefetched entry if there is one, else the
 arriving lookup), so a win only steers one 2:1 mux. The lane holds a head, a
 prefetch register and a 6-entry queue, which is exactly the 8 lookups that its
-credits allow. An idle lane that receives lookups in two consecutive cycles is
+credits allow. The queue pointers, count and prefetch valid are computed for
+both outcomes ahead of the win, and each switch keeps its round-robin
+priority as a registered mask, so the order between two lanes is one gate on
+registers. An idle lane that receives lookups in two consecutive cycles is
 the case where a careless prefetch loses a cycle, so the testbench has it.
 
 The loop's worst slack at SS after placement is recorded for both versions in
-runs/.
+runs/ (+52.6 ps for the first version, +116.3 ps restructured).
 
 Units
 -----
@@ -142,8 +145,10 @@ the locked ceiling is 100,000. The bank count may be 14 to 16 (at 256 groups a
 bank), and it is the parameter that moves the size most. The first synthesis
 gave 31,517 cells and 8,320 flops with 16 banks (run 01). Fewer banks only
 take cells away, so ``BANKS = 16`` comes nearest to the estimate, and every
-group has a bank. The restructured RTL has 32,543 cells, 8,456 flops and 160
-clock gates, with 5,125 um2 of cell area after the scan swap.
+group has a bank. The restructured RTL has 32,306 cells, 8,528 flops and 160
+clock gates, with 5,120 um2 of cell area after the scan swap (run 05).
+Placement repair adds about 14,000 buffers and inverters, mostly on the
+broadcast nets and the response crossbar, for 46,780 cells.
 
 ============================ ====== ==============================================
 Register group               Flops  Notes

@@ -13,6 +13,7 @@ Run Commit     RTL                          Loop slack   Worst placed WNS
 02  0844ead    first version, literal       +52.6 ps     +4.9 ps
 03  744195d    restructured                 +37.7 ps     +6.0 ps
 04  1c513c8    restructured, refill select  +25.0 ps     +4.0 ps
+05  e271ce3    loop logic shortened         +116.3 ps    +85.5 ps
 === ========== ============================ ============ =====================
 
 Both versions pass the same ten testbench runs against the same model, and a
@@ -50,9 +51,31 @@ equivalence check of the placed netlist could not settle them within an hour
 25 s, and the placer's different start gives +25.0 ps on the loop.
 
 Both versions meet the placement target (WNS no worse than -55 ps) with
-positive slack. The restructured loop is not yet faster, because its limit is
-logic depth. The next step is to take the queue and pointer updates off the
-win, so that ``won`` only selects between precomputed next states, and to keep
-the round robin's priority as a registered mask. Stepping B0 will add one gate
-to every switch's ``won`` logic, about 25 ps, so the A0 loop must keep a
-clear margin above that before A0 is frozen.
+positive slack, but run 04's loop was not faster than the literal one,
+because its limit is logic depth. Run 05 takes that depth out, still
+cycle-exact at the ports:
+
+* each switch keeps its round-robin priority as a registered 7-bit mask,
+  updated from ``won``, so the order between two lanes is one gate on
+  registers and the winner encoder is gone;
+* the lane registers its missing-bank flag with the next head, and computes
+  its queue pointers, count and prefetch valid for both outcomes before the
+  win.
+
+Its worst loop path is 14 gates::
+
+  Startpoint: lane[0].lane.head_request[9]
+  Endpoint: lane[3].lane.queue_count[2]
+    925.0   data arrival time
+    116.3   slack (MET)
+
+Synthesis stops improving a path once it meets its own target, so the
+remaining depth is the cheap OR chain over the 16 ``won`` bits. The placed WNS
+rose to +85.5 ps, and the worst path is now the engine's data beat broadcast
+to the banks' pending rows. A variant that kept every lane register twice,
+with a registered select, cost 552 flops and was worse (+98.1 ps on the loop,
+-13.2 ps overall), so it was dropped.
+
+Stepping B0 will add one gate to every switch's ``won`` logic, about 25 ps,
+so the A0 loop keeps about 90 ps of margin after that at placement. The
+figure after the clock tree and routing is still to be measured.

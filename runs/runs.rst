@@ -59,3 +59,13 @@ the last column.
      - n/a
      - 29,396
      - :doc:`02_issue_loop`
+   * - 05
+     - e271ce3
+     - placement
+     - +85.5
+     - 0
+     - -4.9
+     - n/a
+     - n/a
+     - 29,387
+     - :doc:`02_issue_loop`
