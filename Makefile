@@ -12,6 +12,7 @@ include tools/synth.mk
 include tools/equiv.mk
 include tools/pnr.mk
 include model/model.mk
+include tools/checks.mk
 
 # testbench runs in Verilator, as sign-off builds them
 SIM_DIR := $(BUILD)/sim
