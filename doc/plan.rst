@@ -163,6 +163,14 @@ Update engine                247
 ============================ ====== ==============================================
 
 
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit e271ce3 (stepping A0), with a die of
+428.76 x 145.80 um, or 62,513 um2 (core 424.44 x 141.48 um, 60,050 um2).
+Later RTL changes need a reason from a report, a review or a failing test,
+and stepping B0 is applied as an ECO on A0's routed database.
+
 Floorplan
 ---------
 
