@@ -10,11 +10,22 @@ read_lef $platform_dir/lef/$macro_master.lef
 read_def $::env(PICTURE_DEF)
 
 # Cells are under a pixel at this scale, so the placement shows as a density map over the macros and pins.
+# A routed layout shows its signal wires instead, with the power grid and most cells hidden.
 gui::set_display_controls "Nets/Power" visible false
 gui::set_display_controls "Nets/Ground" visible false
-gui::set_heatmap Placement GridX 5
-gui::set_heatmap Placement GridY 5
-gui::set_display_controls "Heat Maps/Placement Density" visible true
+if {[info exists ::env(PICTURE_KIND)] && $::env(PICTURE_KIND) eq "routing"} {
+  foreach group {StdCells/Combinational StdCells/Sequential "StdCells/Clock tree/Clock gate"
+                 "Physical/Fill cell" Physical/Welltap Physical/Endcap} {
+    gui::set_display_controls "Instances/$group" visible false
+  }
+  gui::set_display_controls "Misc/Instances/Names" visible false
+  set width 1200
+} else {
+  gui::set_heatmap Placement GridX 5
+  gui::set_heatmap Placement GridY 5
+  gui::set_display_controls "Heat Maps/Placement Density" visible true
+  set width 1600
+}
 
 set block [ord::get_db_block]
 set die [$block getDieArea]
