@@ -4,22 +4,34 @@ PNR_DIR     ?= build/pnr
 PNR_NETLIST ?= build/synth/multicast_table.v
 PNR_SDC     ?= $(firstword $(wildcard sdc/multicast_table.sdc sdc/func.sdc))
 PNR_THREADS ?= 6
+PNR_ROUTE_THREADS ?= 8
 PNR_LIMITS  ?= signoff/multicast_table.limits.toml
 LAYPNR      ?= laypnr
 OPENROAD    ?= openroad
 PYTHON      ?= python3
+KLAYOUT     ?= klayout
 
 pnr_command = $(LAYPNR) -exit -no_init -no_splash -threads $(PNR_THREADS)
 pnr_shared  = flow/setup.tcl flow/settings.tcl
 
 # Stages in order. Each one sums its script, the shared files, the stage before it and the inputs below.
-pnr_stages := floorplan scan_swap global_place scan_stitch place
+# The stages after placement time both corners and run on more threads.
+pnr_route_stages := cts global_route route final
+pnr_stages := floorplan scan_swap global_place scan_stitch place $(pnr_route_stages)
 pnr_inputs_floorplan    = $(PNR_NETLIST) flow/pdn.tcl
 pnr_inputs_global_place = $(PNR_SDC)
 pnr_inputs_place        = $(PNR_SDC)
+pnr_inputs_cts          = $(PNR_SDC) flow/corners.tcl flow/clock_report.tcl
+pnr_inputs_global_route = $(PNR_SDC) flow/corners.tcl flow/clock_report.tcl
+pnr_inputs_route        = $(PNR_SDC) flow/corners.tcl
+pnr_inputs_final        = $(PNR_SDC) flow/corners.tcl flow/clock_report.tcl
+
+pnr_stage_threads = $(if $(filter $(1),$(pnr_route_stages)),$(PNR_ROUTE_THREADS),$(PNR_THREADS))
+pnr_stage_command = $(if $(filter $(1),$(pnr_route_stages)),$(LAYPNR) -exit -no_init -no_splash -threads $(PNR_ROUTE_THREADS),$(pnr_command))
 
 .PHONY: pnr $(foreach stage,$(pnr_stages),pnr-$(subst _,-,$(stage))) \
-        pnr-picture pnr-check pnr-check-bad pnr-clean pnr-force pnr-loop-slack
+        pnr-picture pnr-check pnr-check-bad pnr-clean pnr-force pnr-loop-slack \
+        pnr-layout pnr-gds pnr-final-picture
 
 pnr: pnr-place pnr-picture pnr-check
 
@@ -38,13 +50,13 @@ $(PNR_DIR)/%.stamp: pnr-force
 	@test -f "$(PNR_NETLIST)" || { echo "pnr: netlist $(PNR_NETLIST) is missing (set PNR_NETLIST)"; exit 1; }
 	@test -n "$(PNR_SDC)" && test -f "$(PNR_SDC)" || { echo "pnr: no SDC in sdc/ (set PNR_SDC)"; exit 1; }
 	@mkdir -p $(PNR_DIR)/logs
-	@sum=$$( { cat $(pnr_shared) flow/$*.tcl $(pnr_inputs_$*); echo '$(pnr_command)'; } | sha256sum | cut -d' ' -f1 ); \
+	@sum=$$( { cat $(pnr_shared) flow/$*.tcl $(pnr_inputs_$*); echo '$(call pnr_stage_command,$*)'; } | sha256sum | cut -d' ' -f1 ); \
 	if [ -f $@ ] && [ "$$(cat $@)" = "$$sum" ] && [ -f $(PNR_DIR)/$*.odb ] && [ -f $(PNR_DIR)/$*.def ]; then \
 	  echo "pnr $*: inputs unchanged"; \
 	else \
 	  rm -f $@; start=$$(date +%s); echo "pnr $*: running, log in $(PNR_DIR)/logs/$*.log"; \
-	  PNR_DIR=$(PNR_DIR) PNR_NETLIST=$(PNR_NETLIST) PNR_SDC=$(PNR_SDC) \
-	    $(pnr_command) flow/$*.tcl > $(PNR_DIR)/logs/$*.log 2>&1 \
+	  PNR_DIR=$(PNR_DIR) PNR_NETLIST=$(PNR_NETLIST) PNR_SDC=$(PNR_SDC) PNR_THREADS=$(call pnr_stage_threads,$*) \
+	    $(call pnr_stage_command,$*) flow/$*.tcl > $(PNR_DIR)/logs/$*.log 2>&1 \
 	    || { tail -n 20 $(PNR_DIR)/logs/$*.log; echo "pnr $*: failed"; exit 1; }; \
 	  if grep -E '^\[WARNING STA-[0-9]+\] .* not found' $(PNR_DIR)/logs/$*.log; then \
 	    echo "pnr $*: a constraint matches nothing"; exit 1; fi; \
@@ -92,6 +104,28 @@ pnr-check-bad:
 	grep '^FAIL' $(PNR_DIR)/check_bad.rpt | cut -d: -f1 | sed 's/^FAIL //' | sort > $(PNR_DIR)/check_bad.failed; \
 	sort tests/cases/bad_floorplan.expect | diff - $(PNR_DIR)/check_bad.failed \
 	  && echo "pnr-check-bad: failed as expected"
+
+# routed layout: database, DEF, netlist, GDS and picture
+pnr-layout: pnr-gds pnr-final-picture
+
+asap7_dir := $(FLOW_HOME)/platforms/asap7
+pnr_gds_lefs := $(asap7_dir)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(asap7_dir)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(asap7_dir)/lef/fakeram_256x128.lef
+pnr_gds_cells := $(foreach vt,R L SL,$(asap7_dir)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+# The SRAM has no layout in the kit and stays an empty cell.
+pnr-gds: $(PNR_DIR)/final.gds
+$(PNR_DIR)/final.gds: $(PNR_DIR)/final.stamp flow/gds_merge.py
+	$(KLAYOUT) -zz -r flow/gds_merge.py -rd def=$(PNR_DIR)/final.def -rd gds=$@.part \
+	  -rd lyt=$(asap7_dir)/KLayout/asap7.lyt -rd "lefs=$(pnr_gds_lefs)" -rd "cells=$(pnr_gds_cells)" \
+	  -rd allow_empty=fakeram_256x128 > $(PNR_DIR)/logs/gds.log 2>&1 || { tail -n 20 $(PNR_DIR)/logs/gds.log; exit 1; }
+	@mv $@.part $@; tail -n 2 $(PNR_DIR)/logs/gds.log
+
+pnr-final-picture: $(PNR_DIR)/final.png
+$(PNR_DIR)/final.png: $(PNR_DIR)/final.stamp flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PNR_DIR)/final.def PICTURE_PNG=$(abspath $@) PICTURE_KIND=routing \
+	  $(OPENROAD) -no_init -no_splash -gui -exit flow/picture.tcl > $(PNR_DIR)/logs/final_picture.log 2>&1 \
+	  && test -s $@ || { tail -n 20 $(PNR_DIR)/logs/final_picture.log; exit 1; }
 
 pnr-clean:
 	rm -rf $(PNR_DIR)/*.stamp $(PNR_DIR)/*.odb $(PNR_DIR)/*.def $(PNR_DIR)/logs $(PNR_DIR)/reports
