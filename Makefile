@@ -56,6 +56,13 @@ ci-flow: pnr-place pnr-check pnr-check-bad pnr-picture
 
 ci: function ci-flow early
 
+# every level from the checkout to GDS, then sign-off and the own checks
+signoff: pnr-layout $(PNR_DIR)/place.v
+	@status=0; \
+	signoff run signoff/multicast_table.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/multicast_table || status=1; \
+	$(MAKE) checks SCAN_NETLIST=$(PNR_DIR)/final.v VT_LAYOUT=$(PNR_DIR)/final.def CLOCK_STAGE=final || status=1; \
+	exit $$status
+
 # the README's picture, drawn by flow/picture.tcl
 doc/layout_placed.png: pnr-picture
 	cp $(PNR_DIR)/place.png $@
