@@ -63,9 +63,12 @@ signoff: pnr-layout $(PNR_DIR)/place.v
 	$(MAKE) checks SCAN_NETLIST=$(PNR_DIR)/final.v VT_LAYOUT=$(PNR_DIR)/final.def CLOCK_STAGE=final || status=1; \
 	exit $$status
 
-# the README's picture, drawn by flow/picture.tcl
+# the documents' pictures, drawn by flow/picture.tcl
 doc/layout_placed.png: pnr-picture
 	cp $(PNR_DIR)/place.png $@
+
+doc/layout_routed.png: pnr-final-picture
+	cp $(PNR_DIR)/final.png $@
 
 clean:
 	rm -rf $(BUILD)/*

@@ -226,14 +226,25 @@ Capture is timed in ``func``. Full scan uses the kit's SDFH flops in 16 chains
 of about equal length, stitched by location after the first global placement,
 with all chain ports on the west edge.
 
-The clock enters at the middle of the north edge. A trunk on M6 and M7 runs
-along the die's horizontal centre line over the SRAM row with a tap for each
-SRAM pair column, and the tree builder makes the leaves under each tap. The
-SRAMs' clock pins hang on the register tree, each on the same leaf buffer as
-the flops that launch into it, because the SRAMs need 63 ps of input hold
-(50 ps, plus the 10% derate of their typical-only view and the 8 ps
-uncertainty). SRAM clocks are never gated. Port registers on all three pin
-edges must lie within 55 ps (5% of the period) of the mean clock arrival.
+The clock enters at the middle of the north edge. The plan was a trunk on M6
+and M7 along the die's horizontal centre line over the SRAM row, with a tap
+for each SRAM pair column and the tree builder's leaves under each tap. The
+A0 layout uses the tree builder for the whole tree instead (a BUFx24 root and
+BUFx12f and BUFx16f stages, 621 buffers, 7 levels), with a double-width,
+double-spacing rule on the nets between tree buffers. An own trunk leaves the
+branches behind the 160 clock gates unbalanced, and the stock tree met the
+skew targets at the first attempt. Note that the router drew most of the
+trunk rule as tapers, because of ASAP7's width table.
+
+The SRAMs' clock pins are taken off before the tree is built, so that the
+builder does not put them on a macro tree of their own, and each SRAM is then
+joined to the net of most of its launching registers through its own buffer,
+because the SRAMs need 63 ps of input hold (50 ps, plus the 10% derate of
+their typical-only view and the 8 ps uncertainty). Where those registers sit
+behind a clock gate, that is the gate's input net, which clocks the SRAMs about
+80 ps before the register mean. SRAM clocks are never gated. Port registers on
+all three pin edges must lie within 55 ps (5% of the period) of the mean
+clock arrival, and lie within 17.2 ps of it at SS and 13.6 ps at FF.
 
 Every port is budgeted against the mean clock arrival with a minimum external
 delay of 0, so the input registers need hold buffers at the fast corner. That
@@ -248,6 +259,23 @@ Static IR drop must stay within 2.5% of 0.7 V (17.5 mV) on each rail at the
 typical corner, with each SRAM at 4 mW (the view's 2.55 mW at 900 MHz plus
 1.5 mW added at sign-off). SLVT cells stay at or under 25% of all cells for the
 chip's leakage budget, and LVT is free.
+
+============ ========= ========= =============================================
+Layer        Width     Pitch     Use
+============ ========= ========= =============================================
+M1, M2       0.018 um  rows      rails on every row
+M5           0.12 um   5.4 um    straps over the core, and over each SRAM to
+                                 reach its M4 supply pins
+M6           0.288 um  21.6 um   sparse, to leave tracks for the crossbar
+M7           0.544 um  10.8 um   straps
+M8, M9       1.6 um    16.2 um   top grid, supply pins on M9
+============ ========= ========= =============================================
+
+The vias between M6 and M7 use a cut pitch of 0.078 um and those between M8
+and M9 one of 0.114 um, to meet the via spacing rules. Sign-off read a static
+drop of 1.02% (7.1 mV) at the typical corner with the block fed over its M9
+pins, and 79.9 mW in all, 65.9 mW of it in the SRAMs (run 07). Note that a
+chip-level drop adds to this, so the chip's share of the 2.5% is what remains.
 
 Verification
 ------------

@@ -33,6 +33,9 @@ core) into the middle of the die at a density of 0.62. So the lanes and the
 switches sit together whether the RTL places the switch beside its bank or
 not, and the loop is limited by gate depth, not by the width of the die.
 
+.. image:: ../doc/layout_placed.png
+   :alt: placement density of run 05
+
 Run 03 (restructured) moves the bank decode ahead of the loop and clusters the
 switches, but its worst loop path is longer in gates::
 

@@ -1,9 +1,12 @@
 Runs
 ====
 
-Every run that decided something, newest last. Slacks are at the SS corner
-(0.63 V, 100 C) in ps. Placement runs use ideal clocks and estimated wires, so
-their hold figure is only a first look. Each record is in the file named in
+Every run that decided something, newest last. Setup slacks are at the SS
+corner (0.63 V, 100 C) in ps, and hold is at FF for the sign-off runs.
+Placement runs use ideal clocks and estimated wires, so their hold figure is
+only a first look. Overflow is global routing's, in tracks, and DRC counts
+the markers beyond those that stock blocks show. runs/signoff.csv holds the
+figures that sign-off recorded for run 07. Each record is in the file named in
 the last column.
 
 .. list-table::
@@ -69,3 +72,23 @@ the last column.
      - n/a
      - 29,387
      - :doc:`02_issue_loop`
+   * - 06
+     - e271ce3
+     - sign-off (GDS)
+     - +166
+     - 0
+     - +6.2
+     - 50
+     - 608
+     - 29,590
+     - :doc:`03_first_signoff`
+   * - 07
+     - e271ce3
+     - sign-off (GDS)
+     - +159
+     - 0
+     - +7.2
+     - 50
+     - 0
+     - 29,591
+     - :doc:`03_first_signoff`
