@@ -27,15 +27,26 @@ SYNTH_LEFS = $(ASAP7)/lef/asap7_tech_1x_201209.lef \
 RTL_FILES = $(shell sed -e 's|//.*||' -e 's|\#.*||' -e '/^ *+/d' $(RTL_LIST) 2>/dev/null)
 RTL_SOURCES = $(wildcard $(RTL_FILES) $(addprefix $(dir $(RTL_LIST)),$(RTL_FILES)))
 
-.PHONY: synth
+.PHONY: synth synth-force
 synth: $(SYNTH_NETLIST)
 
-$(SYNTH_NETLIST): $(RTL_LIST) $(RTL_SOURCES) $(SDC) tools/synth.tcl
+# Synthesis runs again only when the sum over its inputs' contents changes, not their dates.
+$(SYNTH_NETLIST): synth-force
 	@mkdir -p $(SYNTH_DIR)
-	SYNTH_LIBS="$(strip $(SYNTH_LIBS))" SYNTH_LEFS="$(strip $(SYNTH_LEFS))" \
+	@sum=$$( { cat $(RTL_LIST) $(RTL_SOURCES) $(SDC) tools/synth.tcl; echo '$(SYNTH_LIBS) $(THREADS)'; } \
+	    | sha256sum | cut -d' ' -f1 ); \
+	if [ -f $@ ] && [ "$$(cat $(SYNTH_DIR)/synth.stamp 2>/dev/null)" = "$$sum" ]; then \
+	  echo "synth: inputs unchanged"; \
+	else \
+	  rm -f $(SYNTH_DIR)/synth.stamp; echo "synth: running, log in $(SYNTH_DIR)/synth.log"; \
+	  SYNTH_LIBS="$(strip $(SYNTH_LIBS))" SYNTH_LEFS="$(strip $(SYNTH_LEFS))" \
 	    gatesyn --run-record $(SYNTH_DIR)/run.json tools/synth.tcl \
 	    $(RTL_LIST) $(SDC) $(SYNTH_DIR) $(THREADS) > $(SYNTH_DIR)/synth.log 2>&1 \
-	    || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
-	@if grep -E 'SDC-002|not found' $(SYNTH_DIR)/synth.log; then echo "synth: a constraint was not applied"; exit 1; fi
-	@grep -h '\[FLOW-040\]' $(SYNTH_DIR)/synth.log >> $(SYNTH_DIR)/counts.txt
-	@cat $(SYNTH_DIR)/counts.txt
+	    || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }; \
+	  if grep -E 'SDC-002|not found' $(SYNTH_DIR)/synth.log; then echo "synth: a constraint was not applied"; exit 1; fi; \
+	  grep -h '\[FLOW-040\]' $(SYNTH_DIR)/synth.log >> $(SYNTH_DIR)/counts.txt; \
+	  cat $(SYNTH_DIR)/counts.txt; \
+	  echo $$sum > $(SYNTH_DIR)/synth.stamp; \
+	fi
+
+synth-force:
