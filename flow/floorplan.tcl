@@ -80,7 +80,10 @@ set halo_x [to_dbu $macro_halo_x]
 set halo_y [to_dbu $macro_halo_y]
 set gap [to_dbu $pair_gap]
 set pairs [expr {$bank_count / 2}]
-set sram_y [snap_down [expr {$core_height - [to_dbu $north_band] - $macro_height}] $row_height]
+# The row's y is a multiple of both the row height and the M4 pitch (2.16 um), so that the SRAM pins,
+# 60 nm above a multiple of 288 nm in the macro, fall on the kit's M4 tracks.
+set sram_grid [to_dbu 2.16]
+set sram_y [snap_down [expr {$core_height - [to_dbu $north_band] - $macro_height}] $sram_grid]
 set channel_needed [expr {[snap_down [expr {[to_dbu $channel_min] + 2 * $halo_x - 1}] $site_width] + $site_width}]
 set channel_fit [snap_down [expr {($core_width - [to_dbu $west_column] - $bank_count * $macro_width
                                    - ($pairs - 1) * $gap) / $pairs}] $site_width]

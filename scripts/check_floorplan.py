@@ -13,6 +13,8 @@ VERTICAL_PIN_LAYERS = {"M3", "M5", "M7"}
 HORIZONTAL_PIN_LAYERS = {"M2", "M4", "M6"}
 PASS_THROUGH = re.compile(r"^(BUF|INV|CKINV|HB)")
 EPSILON = 1e-6
+# row height and M4 pitch both divide it
+SRAM_ROW_GRID = 2.16
 
 
 def read_settings(paths):
@@ -223,7 +225,11 @@ def check(args):
     north = core[3] - boxes[0][3]
     report.item("west_column", float(settings["west_column_min"]) <= west <= float(settings["west_column"]) + 1.0,
                 f"{west:.2f} um")
-    report.item("north_band", abs(north - float(settings["north_band"])) <= 0.5, f"{north:.2f} um")
+    # The SRAM row's y snaps down to a multiple of 2.16 um, so the north band takes up to that much more.
+    report.item("north_band", 0 <= north - float(settings["north_band"]) < SRAM_ROW_GRID - EPSILON, f"{north:.2f} um")
+    off_track = [name for name, entry in macros
+                 if abs(entry["y"] / SRAM_ROW_GRID - round(entry["y"] / SRAM_ROW_GRID)) > 1e-6]
+    report.item("sram_pin_tracks", not off_track, f"{len(off_track)} SRAMs off the 2.16 um grid {off_track[:3]}")
 
     # keep-outs
     wanted = [halo_x, halo_y, halo_x, halo_y]
