@@ -185,9 +185,12 @@ side for 428.8 x 145.8 um.
 Across the width, the eight pairs take 8 x (2 x 16.72 um + channel) plus seven
 2.02 um gaps. Channels come first, because rows narrower than 14 um get no
 taps, and the west column gets what is left, up to 20 um. At this size that
-is a 15.34 um channel and a 19.93 um west column. Down the height, the north
-band is 18.06 um, the SRAM row 84 um plus 1.08 um halos, and the south band
-the remaining 39.4 um.
+is a 15.34 um channel and a 19.93 um west column. Down the height, the SRAM
+row's y snaps down to a multiple of 2.16 um, which both the 0.27 um row height
+and the 48 nm M4 pitch divide, so that the SRAM pins (on M4, 60 nm above a
+multiple of 288 nm inside the macro) fall on M4 tracks. That gives a north
+band of 18.60 um, the SRAM row of 84 um plus 1.08 um halos, and a south band of
+38.88 um, with the row's bottom at y = 41.04 um.
 
 ============ ========================== ==============================================
 Region       Size                       Contents

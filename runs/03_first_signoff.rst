@@ -28,11 +28,11 @@ analysis lifted. The five ``lookup_valid`` ports drove AND gates straight from
 their pins, so the clock tree stage now buffers every input port that drives
 logic. A rerun of drc, lvs, electrical, slack and clocks passed.
 
-The floorplan puts the SRAM row at y = 41.58 um, a multiple of the row height
+The floorplan put the SRAM row at y = 41.58 um, a multiple of the row height
 but not of the 48 nm M4 pitch, so every SRAM pin was 12 nm off the M4 tracks
-and the router could not reach it. The global route stage shifts the M4
-tracks by 12 nm as a workaround. Placing the row on a multiple of 2.16 um in
-the floorplan is the clean fix, and is still to do.
+and the router could not reach it. For runs 06 and 07 the global route stage
+shifted the M4 tracks and the west M4 ports by 12 nm as a workaround. Run 08
+fixes it at the cause (see below).
 
 Figures of run 06 (sign-off, extracted parasitics, 5% derates):
 
@@ -103,3 +103,31 @@ row bit into its SRAM's write data (+7.7 ps).
 
 Not checked here: antenna rules (the kit has none), and the DRC deck looked at
 129 of the 645 windows of 10 um, as sign-off does for a die of this size.
+
+Run 08: the SRAM row on the M4 pitch
+------------------------------------
+
+The floorplan now snaps the SRAM row's y to a multiple of 2.16 um (41.04 um),
+so the pins fall on the kit's M4 tracks and the global route stage no longer
+moves tracks or ports. A whole sign-off run on that layout with the same
+configuration (paths aside) passed every check but record, which compares the
+figures with run 07's::
+
+  FAIL  record       15 of 16 items passed, 0 s
+          fail setup_slack_ns: 0.1272, recorded as 0.15934 (within 0.0222)
+
+================================ =========== ===========
+Figure                           Run 07      Run 08
+================================ =========== ===========
+Setup slack, func, SS            +159 ps     +127 ps
+Hold slack, FF                   +7.2 ps     +9.4 ps
+Port register skew               18 ps       30 ps
+Clock skew                       44 ps       62 ps
+Static IR drop                   1.02%       1.02%
+Placed cells                     47,853      48,471
+Power (workload)                 79.9 mW     79.6 mW
+================================ =========== ===========
+
+The lower setup slack comes from a different placement start, not from the
+row itself: the worst path is still the issue loop. Run 09 is the whole
+sign-off run on the committed layout with ``--record``.
