@@ -104,7 +104,7 @@ tb/multicast_table_tb.sv), the Murphi model or the flow run that covers it.
      - A0 may freeze with too little loop slack for the B0 gate. At +5 ps in A0, with 25 ps for the gate and its load, B0 lands at -20 ps with the database frozen
      - medium
      - A0's loop is held to a positive slack that covers the gate and its load, and the ECO is tried on A0's routed database before A0 is frozen
-     - Loop slack +159 ps at sign-off on A0's routed layout (runs/03_first_signoff.rst). Open until the ECO is tried on that database
+     - Loop slack +139 ps at sign-off on A0's routed layout (runs/03_first_signoff.rst). Open until the ECO is tried on that database
    * - R4
      - An overlong packet is found only at the next start beat, after the command has changed the table
      - medium

@@ -75,7 +75,8 @@ registers. An idle lane that receives lookups in two consecutive cycles is
 the case where a careless prefetch loses a cycle, so the testbench has it.
 
 The loop's worst slack at SS after placement is recorded for both versions in
-runs/ (+52.6 ps for the first version, +116.3 ps restructured).
+runs/ (+52.6 ps for the first version, +116.3 ps restructured, and +139 ps
+restructured at sign-off after routing).
 
 Units
 -----
@@ -247,7 +248,7 @@ their typical-only view and the 8 ps uncertainty). Where those registers sit
 behind a clock gate, that is the gate's input net, which clocks the SRAMs about
 80 ps before the register mean. SRAM clocks are never gated. Port registers on
 all three pin edges must lie within 55 ps (5% of the period) of the mean
-clock arrival, and lie within 17.2 ps of it at SS and 13.6 ps at FF.
+clock arrival, and sign-off read them within 30 ps of it (run 09).
 
 Every port is budgeted against the mean clock arrival with a minimum external
 delay of 0, so the input registers need hold buffers at the fast corner. That
@@ -276,8 +277,8 @@ M8, M9       1.6 um    16.2 um   top grid, supply pins on M9
 
 The vias between M6 and M7 use a cut pitch of 0.078 um and those between M8
 and M9 one of 0.114 um, to meet the via spacing rules. Sign-off read a static
-drop of 1.02% (7.1 mV) at the typical corner with the block fed over its M9
-pins, and 79.9 mW in all, 65.9 mW of it in the SRAMs (run 07). Note that a
+drop of 1.02% (7.2 mV) at the typical corner with the block fed over its M9
+pins, and 79.6 mW in all, 65.9 mW of it in the SRAMs (run 09). Note that a
 chip-level drop adds to this, so the chip's share of the 2.5% is what remains.
 
 Verification

@@ -128,6 +128,15 @@ Placed cells                     47,853      48,471
 Power (workload)                 79.9 mW     79.6 mW
 ================================ =========== ===========
 
-The lower setup slack comes from a different placement start, not from the
-row itself: the worst path is still the issue loop. Run 09 is the whole
-sign-off run on the committed layout with ``--record``.
+Run 09 is the whole sign-off run on the committed layout (commit c8d1cc4)
+with ``--record``, which renewed runs/signoff.csv. It ends in SIGNOFF PASS,
+with 28 checks passed and the same figures as run 08. Its worst setup path is
+now the raw ``rst_n`` pin into the ``config_in_ready`` register (+127 ps,
+with the 600 ps input budget), and the issue loop follows at +139 ps::
+
+  Startpoint: lane[0].lane.head_request[9]$_SDFFE_PP0P_
+  Endpoint: lane[3].lane.queue_count[2]$_SDFFE_PP0P_
+     0.1389   slack (MET)
+
+The worst hold path is an input port into its port register
+(``lookup_group[88]`` to ``lane[7].lane.arrival_group[4]``, +9.4 ps).

@@ -6,7 +6,7 @@ corner (0.63 V, 100 C) in ps, and hold is at FF for the sign-off runs.
 Placement runs use ideal clocks and estimated wires, so their hold figure is
 only a first look. Overflow is global routing's, in tracks, and DRC counts
 the markers beyond those that stock blocks show. runs/signoff.csv holds the
-figures that sign-off recorded for run 07. Each record is in the file named in
+figures that sign-off recorded for run 09. Each record is in the file named in
 the last column.
 
 .. list-table::
@@ -91,4 +91,24 @@ the last column.
      - 50
      - 0
      - 29,591
+     - :doc:`03_first_signoff`
+   * - 08
+     - c8d1cc4
+     - sign-off (GDS)
+     - +127
+     - 0
+     - +9.4
+     - 47
+     - 0
+     - 29,609
+     - :doc:`03_first_signoff`
+   * - 09
+     - c8d1cc4
+     - sign-off (GDS)
+     - +127
+     - 0
+     - +9.4
+     - 47
+     - 0
+     - 29,609
      - :doc:`03_first_signoff`
