@@ -19,17 +19,17 @@ LATENCY_LIMIT   ?= 7
 PORT_SKEW_LIMIT ?= 55
 LOOP_MARGIN     ?= 30
 
-.PHONY: checks checks-bad check-scan check-xreset check-latency check-vt check-clock check-loop \
-        check-scan-bad check-xreset-bad check-latency-bad check-vt-bad check-clock-bad check-loop-bad
+.PHONY: checks checks-bad check-scan check-xreset check-latency check-vt check-clock check-tree check-loop \
+        check-scan-bad check-xreset-bad check-latency-bad check-vt-bad check-clock-bad check-tree-bad check-loop-bad
 
 checks:
-	@status=0; for check in scan xreset latency vt clock loop; do \
+	@status=0; for check in scan xreset latency vt clock tree loop; do \
 	  $(MAKE) --no-print-directory check-$$check || { status=1; echo "check-$$check: FAIL"; }; \
 	done; exit $$status
 
 # Each bad case must fail, and with its own FAIL line, not because something could not run.
 checks-bad:
-	@status=0; for check in scan xreset latency vt clock loop; do \
+	@status=0; for check in scan xreset latency vt clock tree loop; do \
 	  $(MAKE) --no-print-directory check-$$check-bad || status=1; \
 	done; exit $$status
 
@@ -131,6 +131,24 @@ check-clock:
 
 check-clock-bad:
 	$(call expect_fail,check-clock-bad,FAIL clock,$(call clock_run,1))
+
+# Shape of the clock tree: root, trunk and taps, and the SRAMs' leaf nets; the trunk's wires once routed
+tree_run = $(PYTHON) scripts/clock_tree_check.py $(1) --lef $(ASAP7)/lef/fakeram_256x128.lef \
+    $(if $(filter route final,$(2)),--routed)
+
+check-tree:
+	@$(call tree_run,$(PNR_DIR)/$(CLOCK_STAGE).def,$(CLOCK_STAGE))
+
+# the bad case must fail on exactly the listed items
+check-tree-bad:
+	@mkdir -p $(CHECKS_DIR)/bad
+	@$(call tree_run,tests/cases/bad_clock_tree.def,final) > $(CHECKS_DIR)/bad/check-tree-bad.log 2>&1; status=$$?; \
+	cat $(CHECKS_DIR)/bad/check-tree-bad.log; \
+	if [ $$status -ne 1 ]; then echo "check-tree-bad: exit $$status on a broken tree, expected 1"; exit 1; fi; \
+	grep '^FAIL ' $(CHECKS_DIR)/bad/check-tree-bad.log | grep -v '^FAIL tree:' | cut -d: -f1 | sed 's/^FAIL //' \
+	  | sort -u > $(CHECKS_DIR)/bad/check-tree-bad.failed; \
+	sort tests/cases/bad_clock_tree.expect | diff - $(CHECKS_DIR)/bad/check-tree-bad.failed \
+	  && echo "check-tree-bad: failed as expected"
 
 # Issue loop slack, timed by laypnr in a folder of its own so that the layout's reports stay as they are
 $(CHECKS_DIR)/loop/reports/loop_slack.txt: $(PNR_DIR)/$(LOOP_STAGE).odb flow/loop_slack.tcl
