@@ -68,3 +68,55 @@ proc report_clocks {name} {
   }
   puts [exec cat $::build_dir/reports/$name.clock.rpt]
 }
+
+# Clock sinks below a cell of the tree, as pairs of pin name and kind: register, gated (behind a clock gate)
+# or sram
+proc tree_sinks {inst} {
+  set sinks {}
+  set nets [list [list [[$inst getFirstOutput] getNet] register]]
+  while {[llength $nets] > 0} {
+    set next {}
+    foreach item $nets {
+      lassign $item net kind
+      foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] ne "INPUT"} continue
+        set load [$iterm getInst]
+        set master [[$load getMaster] getName]
+        if {[regexp {^(BUF|INV|CKINV|ICG)} $master]} {
+          set output [[$load getFirstOutput] getNet]
+          if {$output ne "NULL"} {
+            lappend next [list $output [expr {[string match ICG* $master] ? "gated" : $kind}]]
+          }
+        } elseif {[$iterm isClocked]} {
+          set pin "[$load getName]/[[$iterm getMTerm] getName]"
+          lappend sinks $pin [expr {[[$load getMaster] isBlock] ? "sram" : $kind}]
+        }
+      }
+    }
+    set nets $next
+  }
+  return $sinks
+}
+
+# arrival at the sinks of each tap at both corners, by kind of sink
+proc report_taps {name taps} {
+  set report [open $::build_dir/reports/$name.taps.rpt w]
+  puts $report [format "%-18s %-6s %-9s %6s %9s %9s %9s" tap corner kind sinks "mean" "min" "max"]
+  foreach tap $taps {
+    set sinks [tree_sinks $tap]
+    foreach corner {slow fast} {
+      set arrivals {register {} gated {} sram {}}
+      foreach {pin kind} $sinks {
+        dict lappend arrivals $kind [clock_arrival [get_pins $pin] $corner]
+      }
+      dict for {kind values} $arrivals {
+        if {[llength $values] == 0} continue
+        puts $report [format "%-18s %-6s %-9s %6d %9.1f %9.1f %9.1f" [$tap getName] $corner $kind [llength $values] \
+          [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] [tcl::mathfunc::min {*}$values] \
+          [tcl::mathfunc::max {*}$values]]
+      }
+    }
+  }
+  close $report
+  puts [exec cat $::build_dir/reports/$name.taps.rpt]
+}

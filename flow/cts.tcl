@@ -1,4 +1,5 @@
-# Clock tree: register tree, SRAM clocks on its leaves, timing repair at both corners
+# Clock tree: own trunk over the SRAM row, a tap for each SRAM pair column, bank leaf nets, the tree builder
+# below the taps, the columns balanced at their taps, timing repair at both corners
 
 source [file join [file dirname [info script]] corners.tcl]
 
@@ -21,114 +22,340 @@ foreach bterm [$block getBTerms] {
   insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [$net getName] -buffer_name port_buffer -net_name port_net
 }
 
-# SRAM clock pins off the tree
-# The tree builder would put the SRAMs on a macro tree of their own, clocked well before the registers,
-# so their pins are left open here and joined to the register tree below.
-set srams {}
+proc microns {value} {
+  return [expr {double($value) / $::dbu}]
+}
+
+proc to_dbu {value} {
+  return [expr {round($value * $::dbu)}]
+}
+
+proc pin_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# the database cell of what insert_buffer returns
+proc new_inst {value} {
+  if {[string match *dbInst* $value]} {
+    return $value
+  }
+  return [sta::sta_to_db_inst $value]
+}
+
+set clock_net [[$block findBTerm clk] getNet]
+set sram_by_bank {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq $macro_master} {
-    [$inst findITerm clk] disconnect
-    lappend srams $inst
+    if {![regexp {bank\\?\[(\d+)\\?\]} [$inst getName] -> bank]} {
+      error "no bank number in [$inst getName]"
+    }
+    dict set sram_by_bank $bank $inst
   }
 }
-
-# register tree
-# The trunk runs on the upper layers, so estimates take M5 for clock wires.
-set_wire_rc -clock -layer M5
-clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_L -buf_list {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
-  -max_skew 40 -apply_ndr none
-
-# double width and spacing on the nets between tree buffers
-create_ndr -name clock_trunk -width *2 -spacing *2
-set trunk_nets {}
-set clock_nets [list [[$block findBTerm clk] getNet]]
-while {[llength $clock_nets] > 0} {
-  set next {}
-  foreach net $clock_nets {
-    set feeds_buffer 0
-    foreach iterm [$net getITerms] {
-      if {[$iterm getIoType] ne "INPUT"} continue
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      set gate [string match ICG* $master]
-      if {![regexp {^(BUF|CKINV|INV)} $master] && !$gate} continue
-      if {!$gate} { set feeds_buffer 1 }
-      set output [[$inst getFirstOutput] getNet]
-      if {$output ne "NULL"} { lappend next $output }
-    }
-    if {$feeds_buffer} { lappend trunk_nets $net }
-  }
-  set clock_nets $next
-}
-foreach net $trunk_nets {
-  assign_ndr -ndr clock_trunk -net [$net getName]
-}
-puts "clock trunk rule on [llength $trunk_nets] nets"
-
-# SRAM clocks on the register tree
-# Each SRAM joins the leaf net of most of the registers that launch into it. For a register behind a clock
-# gate that is the net at the gate's clock input, because the SRAM clocks are never gated. The SRAM pin
-# takes 25 fF, and several SRAMs can share one leaf net, so each gets a buffer of its own in the channel.
-proc ungated_net {iterm} {
-  set leaf [$iterm getNet]
-  set net $leaf
-  while {1} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      return $leaf
-    }
-    set inst [$driver getInst]
-    if {[string match ICG* [[$inst getMaster] getName]]} {
-      return [[$inst findITerm CLK] getNet]
-    }
-    set input NULL
-    foreach candidate [$inst getITerms] {
-      if {[$candidate isInputSignal] && [$candidate getNet] ne "NULL"} { set input $candidate }
-    }
-    if {$input eq "NULL"} {
-      return $leaf
-    }
-    set net [$input getNet]
-  }
+if {[dict size $sram_by_bank] != $bank_count} {
+  error "found [dict size $sram_by_bank] SRAMs, expected $bank_count"
 }
 
-set sram_report [open $build_dir/reports/cts.sram_clock.rpt w]
-puts $sram_report [format "%-28s %-40s %s" SRAM "clock net" "launching registers on it"]
-foreach sram $srams {
+# The clock net reaches every ungated register, every clock gate and every SRAM before the tree is built.
+set ungated {}
+foreach iterm [$clock_net getITerms] {
+  dict set ungated [pin_name $iterm] 1
+}
+
+# Bank leaf nets
+# Each SRAM shares one leaf buffer with the registers that launch its write data, through their two clock
+# gates, whose clock pins sit on the leaf net. The SRAM clock is never gated. The other launching registers
+# (row, valid and write of the bank's grant, ungated) stay on the tree: they end the issue loop, and on the
+# leaf net they would be clocked a gate and a branch ahead of the registers that they are timed against.
+set bank_leaf_report [open $build_dir/reports/cts.bank_leaf.rpt w]
+puts $bank_leaf_report [format "%-28s %-24s %6s %10s %10s" SRAM "leaf buffer" gates "gated" "ungated"]
+set bank_leaf_buffers {}
+set leaf_loads {}
+foreach bank [lsort -integer [dict keys $sram_by_bank]] {
+  set sram [dict get $sram_by_bank $bank]
   set name [$sram getName]
   set inputs [get_pins -of_objects [get_cells $name] -filter "direction == input"]
-  set votes {}
-  set launches 0
+  set loads [dict create [pin_name [$sram findITerm clk]] 1]
+  set gates 0
+  set registers 0
+  set gated 0
   foreach start [get_fanin -to $inputs -startpoints_only] {
     set iterm [sta::sta_to_db_pin $start]
-    if {$iterm eq "NULL" || ![$iterm isClocked] || [$iterm getNet] eq "NULL"} continue
-    dict incr votes [ungated_net $iterm]
-    incr launches
+    if {$iterm eq "NULL" || ![$iterm isClocked]} continue
+    set pin [pin_name $iterm]
+    if {[dict exists $ungated $pin]} {
+      incr registers
+      continue
+    }
+    incr gated
+    # behind a clock gate: the gate's clock pin joins the leaf net
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
+      error "launching register $pin of $name is neither on the clock nor behind a clock gate"
+    }
+    set gate_pin [pin_name [[$driver getInst] findITerm CLK]]
+    if {![dict exists $ungated $gate_pin]} {
+      error "clock gate of $pin is not on the clock net"
+    }
+    if {![dict exists $loads $gate_pin]} { incr gates }
+    dict set loads $gate_pin 1
   }
-  if {$launches == 0} {
-    error "no register launches into $name"
+  # the buffer sits at the middle of its loads
+  set xs {}
+  set ys {}
+  foreach pin [dict keys $loads] {
+    set box [[sta::sta_to_db_pin [get_pins $pin]] getBBox]
+    lappend xs [$box xCenter]
+    lappend ys [$box yCenter]
   }
-  set best [lindex [lsort -stride 2 -index 1 -integer -decreasing $votes] 0]
-  set clock_pin [$sram findITerm clk]
-  $clock_pin connect $best
-  set pin_box [$clock_pin getBBox]
-  set sram_box [$sram getBBox]
-  set side [expr {[$pin_box xCenter] < [$sram_box xCenter] ? -1 : 1}]
-  set x [expr {double([$pin_box xCenter]) / $dbu + $side * 1.5}]
-  set y [expr {double([$pin_box yCenter]) / $dbu}]
-  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins [get_pins $name/clk] -location [list $x $y] \
-    -buffer_name sram_clock_buffer -net_name sram_clock
-  puts $sram_report [format "%-28s %-40s %d of %d" $name [$best getName] [dict get $votes $best] $launches]
+  set x [microns [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]]
+  set y [microns [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]]
+  set leaf [new_inst [insert_buffer -buffer_cell BUFx24_ASAP7_75t_L -load_pins [get_pins [dict keys $loads]] \
+    -load_pins_on_diff_nets -location [list $x $y] -buffer_name bank_clock_$bank -net_name bank_clock_$bank]]
+  lappend bank_leaf_buffers $leaf
+  dict set leaf_loads [$leaf getName] [dict keys $loads]
+  puts $bank_leaf_report [format "%-28s %-24s %6d %10d %10d" $name [$leaf getName] $gates $gated $registers]
 }
-close $sram_report
-puts [exec cat $build_dir/reports/cts.sram_clock.rpt]
+puts $bank_leaf_report "launching registers of each SRAM: gated ones behind the leaf net's gates, ungated ones on the tree"
+close $bank_leaf_report
+puts [exec cat $build_dir/reports/cts.bank_leaf.rpt]
+
+# Trunk
+# The root sits under the clock pin in the north band, midway between the outer taps. Its net drops on M7 to
+# the die's horizontal centre line, which crosses the SRAM row, and runs along it on M6 to the drivers of the
+# trunk's two halves, which carry it on to a tap in each pair's channel. Every sink goes to the tap of its
+# column.
+set pairs [expr {$bank_count / 2}]
+set tap_x {}
+for {set pair 0} {$pair < $pairs} {incr pair} {
+  set left [[dict get $sram_by_bank [expr {2 * $pair}]] getBBox]
+  set right [[dict get $sram_by_bank [expr {2 * $pair + 1}]] getBBox]
+  lappend tap_x [expr {([$left xMax] + [$right xMin]) / 2}]
+}
+set die [$block getDieArea]
+set centre_y [expr {([$die yMin] + [$die yMax]) / 2}]
+set row_top [[dict get $sram_by_bank 0] getBBox]
+set root_x [expr {([lindex $tap_x 0] + [lindex $tap_x end]) / 2}]
+set root_y [expr {([$row_top yMax] + [$die yMax]) / 2}]
+
+set root [new_inst [insert_buffer -buffer_cell BUFx24_ASAP7_75t_L -net [$clock_net getName] \
+  -location [list [microns $root_x] [microns $root_y]] -buffer_name clock_root -net_name clock_trunk]]
+set trunk_net [[$root getFirstOutput] getNet]
+
+# Columns split halfway between taps. A bank leaf buffer goes to the tap of its SRAM's pair, wherever its
+# registers were placed.
+set leaf_column {}
+foreach leaf $bank_leaf_buffers bank [lsort -integer [dict keys $sram_by_bank]] {
+  dict set leaf_column [$leaf getName] [expr {$bank / 2}]
+}
+set column_sinks [lrepeat $pairs {}]
+foreach iterm [$trunk_net getITerms] {
+  if {[$iterm getInst] eq $root} continue
+  set name [[$iterm getInst] getName]
+  if {[dict exists $leaf_column $name]} {
+    set column [dict get $leaf_column $name]
+  } else {
+    set x [[$iterm getBBox] xCenter]
+    set column 0
+    while {$column < $pairs - 1 && $x > ([lindex $tap_x $column] + [lindex $tap_x [expr {$column + 1}]]) / 2} {
+      incr column
+    }
+  }
+  lset column_sinks $column [concat [lindex $column_sinks $column] [list [pin_name $iterm]]]
+}
+set taps {}
+set tap_nets {}
+set tap_report [open $build_dir/reports/cts.taps.rpt w]
+puts $tap_report [format "%-6s %10s %10s %8s" column "x (um)" "y (um)" sinks]
+for {set column 0} {$column < $pairs} {incr column} {
+  set sinks [lindex $column_sinks $column]
+  if {[llength $sinks] == 0} {
+    error "column $column has no clock sinks"
+  }
+  set tap [new_inst [insert_buffer -buffer_cell BUFx16f_ASAP7_75t_L -load_pins [get_pins $sinks] \
+    -load_pins_on_diff_nets -location [list [microns [lindex $tap_x $column]] [microns $centre_y]] \
+    -buffer_name clock_tap_$column -net_name clock_tap_$column]]
+  lappend taps $tap
+  lappend tap_nets [[$tap getFirstOutput] getNet]
+  puts $tap_report [format "%-6d %10.2f %10.2f %8d" $column [microns [lindex $tap_x $column]] [microns $centre_y] [llength $sinks]]
+}
+close $tap_report
+puts [exec cat $build_dir/reports/cts.taps.rpt]
+if {[llength [$trunk_net getITerms]] != $pairs + 1} {
+  error "the trunk has [expr {[llength [$trunk_net getITerms]] - 1}] loads, expected $pairs taps"
+}
+
+# Each half of the trunk has a driver of its own on the centre line, at the inner edges of the two channels
+# next to the middle, so that no stretch of the trunk is longer than half the row: one driver over the whole
+# row left the outer taps about 30 ps behind the middle ones.
+set half [expr {$pairs / 2}]
+set drivers {}
+set west_x [expr {[[[dict get $sram_by_bank [expr {2 * $half - 1}]] getBBox] xMin] - [to_dbu 1.0]}]
+set east_x [expr {[[[dict get $sram_by_bank [expr {2 * $half}]] getBBox] xMax] + [to_dbu 1.0]}]
+foreach side {west east} columns [list [lrange $taps 0 $half-1] [lrange $taps $half end]] x [list $west_x $east_x] {
+  set loads [lmap tap $columns {string cat [$tap getName] /A}]
+  lappend drivers [new_inst [insert_buffer -buffer_cell BUFx24_ASAP7_75t_L -load_pins [get_pins $loads] \
+    -location [list [microns $x] [microns $centre_y]] -buffer_name clock_trunk_$side -net_name clock_trunk_$side]]
+}
+if {[llength [$trunk_net getITerms]] != 3} {
+  error "the trunk root drives [expr {[llength [$trunk_net getITerms]] - 1}] cells, expected the two half drivers"
+}
+set trunk_nets [concat [list $trunk_net] [lmap driver $drivers {[$driver getFirstOutput] getNet}]]
+
+# The trunk keeps to M6 and M7, double spaced there, and neither it nor its cells are touched by the tree
+# builder or by repair. A wider trunk was tried: sign-off's extraction gives a wide wire the resistance of a
+# narrow one while the layout tool's does not, so the two disagreed by 20 ps at the far taps, and the width
+# bought nothing that sign-off saw.
+create_ndr -name clock_trunk -spacing {M6:M7 *2}
+foreach net $trunk_nets {
+  assign_ndr -ndr clock_trunk -net [$net getName]
+  set_net_routing -layers M6-M7 [get_nets [$net getName]]
+}
+set_dont_touch [concat [list [$root getName]] [lmap net $trunk_nets {$net getName}] \
+                  [lmap driver $drivers {$driver getName}] [lmap tap $taps {$tap getName}] \
+                  [lmap leaf $bank_leaf_buffers {$leaf getName}]]
+
+# Tree below the taps and behind the clock gates
+# The builder starts from the clock. It keeps the cells and nets that are marked here as they stand, builds
+# each column's tree below its tap and the branches behind the clock gates, and balances all of them together.
+set_dont_touch [list [$clock_net getName]]
+set_wire_rc -clock -layer M5
+clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L -buf_list {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
+  -max_skew 40 -apply_ndr none
+
+# SRAMs back onto their leaf buffers
+# The builder balances the SRAM clock pins with the registers, through buffers of its own on the bank leaf
+# nets. Those buffers come out again: each SRAM and its write data gates go back onto the very leaf buffer
+# they were given above, so that the SRAM is clocked one gate and one branch ahead of its launching
+# registers, which gives its inputs most of their hold time.
+proc drives_nothing {inst} {
+  set net [[$inst getFirstOutput] getNet]
+  return [expr {$net eq "NULL" || [llength [$net getITerms]] == 1}]
+}
+set removed 0
+foreach leaf $bank_leaf_buffers {
+  set leaf_net [[$leaf getFirstOutput] getNet]
+  set builder_cells {}
+  foreach pin [dict get $leaf_loads [$leaf getName]] {
+    set iterm [sta::sta_to_db_pin [get_pins $pin]]
+    set net [$iterm getNet]
+    if {$net eq $leaf_net} continue
+    # the builder's buffers between the leaf net and this pin
+    while {$net ne $leaf_net} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        error "$pin does not hang below [$leaf getName]"
+      }
+      lappend builder_cells [$driver getInst]
+      set net [[[$driver getInst] findITerm A] getNet]
+    }
+    $iterm disconnect
+    $iterm connect $leaf_net
+  }
+  # buffers left driving nothing go, from the pins up
+  set changed 1
+  while {$changed} {
+    set changed 0
+    foreach cell [lsort -unique $builder_cells] {
+      if {[lsearch -exact $builder_cells $cell] < 0} continue
+      if {![drives_nothing $cell]} continue
+      set output [[$cell getFirstOutput] getNet]
+      odb::dbInst_destroy $cell
+      if {$output ne "NULL"} { odb::dbNet_destroy $output }
+      set builder_cells [lsearch -all -inline -exact -not $builder_cells $cell]
+      incr removed
+      set changed 1
+    }
+  }
+  if {[llength [$leaf_net getITerms]] != [llength [dict get $leaf_loads [$leaf getName]]] + 1} {
+    error "the leaf net of [$leaf getName] has [llength [$leaf_net getITerms]] pins after the builder's buffers came out"
+  }
+}
+puts "removed $removed builder buffers from the bank leaf nets"
+set_dont_touch [lmap leaf $bank_leaf_buffers {[[$leaf getFirstOutput] getNet] getName}]
 
 # propagated clock and port budgets at the mean arrival
 load_timing 1
 estimate_parasitics -placement
 source [file join [file dirname [info script]] clock_report.tcl]
+
+# Columns balanced at their taps
+# The builder balances each column below its tap, but not the trunk's own delay, which is about 30 ps
+# longer to the outer taps than to the middle ones. Each tap is given the buffer size that brings its
+# column's mean register arrival nearest to the median column's, at both corners; a later column keeps the
+# strongest.
+set tap_cells {BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L
+               BUFx5_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L
+               BUFx16f_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx6f_ASAP7_75t_R
+               BUFx5_ASAP7_75t_R BUFx4f_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx2_ASAP7_75t_R}
+proc tap_output {tap corner} {
+  return [clock_arrival [get_pins [$tap getName]/Y] $corner]
+}
+# Mean arrival of each column's registers behind its tap's output, once. The write data registers behind
+# the bank leaf buffers are left out: their branches are fixed by the leaf nets, and a column that has
+# nothing else keeps its tap as it is.
+set leaf_registers {}
+foreach leaf $bank_leaf_buffers {
+  foreach {pin kind} [tree_sinks $leaf] { dict set leaf_registers $pin 1 }
+}
+set below {}
+set balanced_taps {}
+foreach tap $taps {
+  foreach corner {slow fast} {
+    set values {}
+    foreach {pin kind} [tree_sinks $tap] {
+      if {$kind ne "sram" && ![dict exists $leaf_registers $pin]} { lappend values [clock_arrival [get_pins $pin] $corner] }
+    }
+    if {[llength $values] == 0} continue
+    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    dict set below [$tap getName] $corner [expr {$mean - [tap_output $tap $corner]}]
+  }
+  if {[dict exists $below [$tap getName]]} { lappend balanced_taps $tap }
+}
+proc median {values} {
+  set sorted [lsort -real $values]
+  set count [llength $sorted]
+  return [expr {($count % 2) ? [lindex $sorted [expr {$count / 2}]]
+                : ([lindex $sorted [expr {$count / 2 - 1}]] + [lindex $sorted [expr {$count / 2}]]) / 2.0}]
+}
+proc column_mean {tap corner} {
+  return [expr {[tap_output $tap $corner] + [dict get $::below [$tap getName] $corner]}]
+}
+set balance_report [open $build_dir/reports/cts.tap_balance.rpt w]
+puts $balance_report [format "%-18s %-20s %9s %9s %-20s %9s %9s" tap "cell before" "slow" "fast" "cell after" "slow" "fast"]
+set before {}
+foreach tap $balanced_taps {
+  dict set before [$tap getName] [list [[$tap getMaster] getName] [column_mean $tap slow] [column_mean $tap fast]]
+}
+unset_dont_touch [lmap tap $taps {$tap getName}]
+foreach pass {1 2} {
+  set target_slow [median [lmap tap $balanced_taps {column_mean $tap slow}]]
+  set target_fast [median [lmap tap $balanced_taps {column_mean $tap fast}]]
+  foreach tap $balanced_taps {
+    set best ""
+    set best_error 1e9
+    foreach cell $tap_cells {
+      $tap swapMaster [[ord::get_db] findMaster $cell]
+      set error [expr {max(abs([column_mean $tap slow] - $target_slow), abs([column_mean $tap fast] - $target_fast))}]
+      if {$error < $best_error} {
+        set best $cell
+        set best_error $error
+      }
+    }
+    $tap swapMaster [[ord::get_db] findMaster $best]
+  }
+}
+set_dont_touch [lmap tap $taps {$tap getName}]
+foreach tap $balanced_taps {
+  puts $balance_report [format "%-18s %-20s %9.1f %9.1f %-20s %9.1f %9.1f" [$tap getName] \
+    {*}[dict get $before [$tap getName]] [[$tap getMaster] getName] [column_mean $tap slow] [column_mean $tap fast]]
+}
+puts $balance_report "mean register arrival of each column in ps, estimated wires"
+close $balance_report
+puts [exec cat $build_dir/reports/cts.tap_balance.rpt]
 report_stage cts_tree
 report_clocks cts_tree
+report_taps cts_tree $taps
 
 # Repair runs at both corners. Case analysis on scan_en is lifted for hold repair, so that the chains'
 # short paths are padded too, and for the slew repair of its own tree, which setup repair thins out.
@@ -150,5 +377,6 @@ estimate_parasitics -placement
 check_stage
 report_stage cts
 report_clocks cts
+report_taps cts $taps
 
 save_stage cts
