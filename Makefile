@@ -53,6 +53,9 @@ $(PNR_DIR)/floorplan.stamp: $(SYNTH_NETLIST)
 
 ci-flow: pnr-place pnr-check pnr-check-bad pnr-picture
 	$(MAKE) equiv-scan SCAN_NETLIST=$(PNR_DIR)/place.v
+	$(MAKE) pnr-cts
+	$(MAKE) check-tree CLOCK_STAGE=cts
+	$(MAKE) check-tree-bad
 
 ci: function ci-flow early
 
