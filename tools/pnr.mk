@@ -31,7 +31,7 @@ pnr_stage_command = $(if $(filter $(1),$(pnr_route_stages)),$(LAYPNR) -exit -no_
 
 .PHONY: pnr $(foreach stage,$(pnr_stages),pnr-$(subst _,-,$(stage))) \
         pnr-picture pnr-check pnr-check-bad pnr-clean pnr-force pnr-loop-slack \
-        pnr-layout pnr-gds pnr-final-picture
+        pnr-layout pnr-gds pnr-final-picture pnr-clock-picture
 
 pnr: pnr-place pnr-picture pnr-check
 
@@ -126,6 +126,13 @@ $(PNR_DIR)/final.png: $(PNR_DIR)/final.stamp flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PNR_DIR)/final.def PICTURE_PNG=$(abspath $@) PICTURE_KIND=routing \
 	  $(OPENROAD) -no_init -no_splash -gui -exit flow/picture.tcl > $(PNR_DIR)/logs/final_picture.log 2>&1 \
 	  && test -s $@ || { tail -n 20 $(PNR_DIR)/logs/final_picture.log; exit 1; }
+
+# picture of the clock nets on the routed layout, trunk highlighted
+pnr-clock-picture: $(PNR_DIR)/clock.png
+$(PNR_DIR)/clock.png: $(PNR_DIR)/final.stamp flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PNR_DIR)/final.def PICTURE_PNG=$(abspath $@) PICTURE_KIND=clock \
+	  $(OPENROAD) -no_init -no_splash -gui -exit flow/picture.tcl > $(PNR_DIR)/logs/clock_picture.log 2>&1 \
+	  && test -s $@ || { tail -n 20 $(PNR_DIR)/logs/clock_picture.log; exit 1; }
 
 pnr-clean:
 	rm -rf $(PNR_DIR)/*.stamp $(PNR_DIR)/*.odb $(PNR_DIR)/*.def $(PNR_DIR)/logs $(PNR_DIR)/reports
