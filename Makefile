@@ -73,5 +73,8 @@ doc/layout_placed.png: pnr-picture
 doc/layout_routed.png: pnr-final-picture
 	cp $(PNR_DIR)/final.png $@
 
+doc/clock_tree.png: pnr-clock-picture
+	cp $(PNR_DIR)/clock.png $@
+
 clean:
 	rm -rf $(BUILD)/*

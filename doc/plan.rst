@@ -230,25 +230,63 @@ Capture is timed in ``func``. Full scan uses the kit's SDFH flops in 16 chains
 of about equal length, stitched by location after the first global placement,
 with all chain ports on the west edge.
 
-The clock enters at the middle of the north edge. The plan was a trunk on M6
-and M7 along the die's horizontal centre line over the SRAM row, with a tap
-for each SRAM pair column and the tree builder's leaves under each tap. The
-A0 layout uses the tree builder for the whole tree instead (a BUFx24 root and
-BUFx12f and BUFx16f stages, 621 buffers, 7 levels), with a double-width,
-double-spacing rule on the nets between tree buffers. An own trunk leaves the
-branches behind the 160 clock gates unbalanced, and the stock tree met the
-skew targets at the first attempt. Note that the router drew most of the
-trunk rule as tapers, because of ASAP7's width table.
+The clock enters at the middle of the north edge. Its tree is built in four
+parts (flow/cts.tcl):
 
-The SRAMs' clock pins are taken off before the tree is built, so that the
-builder does not put them on a macro tree of their own, and each SRAM is then
-joined to the net of most of its launching registers through its own buffer,
-because the SRAMs need 63 ps of input hold (50 ps, plus the 10% derate of
-their typical-only view and the 8 ps uncertainty). Where those registers sit
-behind a clock gate, that is the gate's input net, which clocks the SRAMs about
-80 ps before the register mean. SRAM clocks are never gated. Port registers on
-all three pin edges must lie within 55 ps (5% of the period) of the mean
-clock arrival, and sign-off read them within 30 ps of it (run 09).
+* Trunk. A BUFx24 root sits under the clock pin in the north band, midway
+  between the outer pair channels. Its net drops on M7 to the die's
+  horizontal centre line (y = 72.9 um), which crosses the SRAM row, and runs
+  along it on M6 to two BUFx24 half drivers at the inner edges of the two
+  middle channels. Each half driver carries the trunk on along the centre line
+  to the taps of its four pair columns. The trunk nets keep to M6 and M7 with a
+  non-default rule of double spacing there, and neither the builder nor repair
+  may touch them or their cells. One driver for the whole row, the first
+  version, left the outer taps about 50 ps behind the middle ones at SS,
+  which is why each half has its own. A wide trunk (0.16 um, from ASAP7's
+  width table) was also tried. Sign-off's extraction gave it the resistance
+  of a minimum-width wire while the layout tool's did not, so the two timed
+  the path to a far tap 50 ps apart at FF (run 10), and the width bought
+  nothing that sign-off saw.
+* Taps. Each pair column has one tap buffer in the channel between its two
+  SRAMs, on the centre line. Every clock sink goes to the tap of its column,
+  the columns being split halfway between taps.
+* Bank leaf nets. Each SRAM shares one BUFx24 leaf buffer with the two clock
+  gates of the registers that launch its write data (128 of its 139 launching
+  registers), so that the SRAM is clocked on the very leaf of those registers,
+  one gate and one branch ahead of them. That gives its inputs most of the
+  63 ps of hold that they need (50 ps in the view, plus its 10% derate and the
+  8 ps uncertainty). The other 11 launching registers, the bank's grant (row,
+  valid and write), stay on the tree: they end the issue loop, and on the leaf
+  net they would be clocked ahead of the registers they are timed against.
+  SRAM clocks are never gated. The leaf buffer of a bank hangs below the tap of
+  its own pair, wherever the placer put its registers.
+* Below the taps, the tree builder builds each column and the branches behind
+  the 160 clock gates from BUFx12f and BUFx16f, balancing them together. It
+  balances the SRAM pins with the registers through buffers of its own on the
+  bank leaf nets; those come out again afterwards, and the SRAMs and gates go
+  back onto their leaf buffers. The builder does not balance the trunk's own
+  delay between columns, so each tap is then sized (BUFx4 to BUFx16f, RVT or
+  LVT) to bring its column's mean register arrival nearest the median
+  column's at both corners. The write data registers behind the bank leaf
+  nets are left out of that mean, and the column of pair 7, which has nothing
+  else, keeps its BUFx16f.
+
+.. image:: clock_tree.png
+   :alt: clock nets of the routed layout (run 12), the trunk along the centre line
+
+The picture shows the clock nets of the routed layout of run 12, drawn by
+``make doc/clock_tree.png``.
+
+flow/cts.tcl writes the leaf nets (reports/cts.bank_leaf.rpt), the columns
+(cts.taps.rpt, with arrivals by kind of sink) and the tap sizing
+(cts.tap_balance.rpt). ``make check-tree`` checks the shape on the DEF: one
+root, the trunk's rule and layers, one tap per channel on the centre line, and
+each SRAM on the leaf net of its gates below its own pair's tap.
+
+The clock pins of the port registers on all three pin edges must lie within
+55 ps (5% of the period) of the mean clock arrival. Sign-off read them within
+39.7 ps of it in run 12, the latest being a bank's write data register behind
+its leaf net.
 
 Every port is budgeted against the mean clock arrival with a minimum external
 delay of 0, so the input registers need hold buffers at the fast corner. That

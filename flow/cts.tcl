@@ -187,7 +187,7 @@ if {[llength [$trunk_net getITerms]] != $pairs + 1} {
 
 # Each half of the trunk has a driver of its own on the centre line, at the inner edges of the two channels
 # next to the middle, so that no stretch of the trunk is longer than half the row: one driver over the whole
-# row left the outer taps about 30 ps behind the middle ones.
+# row left the outer taps about 50 ps behind the middle ones at SS.
 set half [expr {$pairs / 2}]
 set drivers {}
 set west_x [expr {[[[dict get $sram_by_bank [expr {2 * $half - 1}]] getBBox] xMin] - [to_dbu 1.0]}]
@@ -203,9 +203,8 @@ if {[llength [$trunk_net getITerms]] != 3} {
 set trunk_nets [concat [list $trunk_net] [lmap driver $drivers {[$driver getFirstOutput] getNet}]]
 
 # The trunk keeps to M6 and M7, double spaced there, and neither it nor its cells are touched by the tree
-# builder or by repair. A wider trunk was tried: sign-off's extraction gives a wide wire the resistance of a
-# narrow one while the layout tool's does not, so the two disagreed by 20 ps at the far taps, and the width
-# bought nothing that sign-off saw.
+# builder or by repair. A wider trunk was tried: sign-off's extraction gave the wide wire the resistance of a
+# narrow one while the layout tool's did not, so the two timed the path to a far tap 50 ps apart at FF.
 create_ndr -name clock_trunk -spacing {M6:M7 *2}
 foreach net $trunk_nets {
   assign_ndr -ndr clock_trunk -net [$net getName]
@@ -280,10 +279,10 @@ estimate_parasitics -placement
 source [file join [file dirname [info script]] clock_report.tcl]
 
 # Columns balanced at their taps
-# The builder balances each column below its tap, but not the trunk's own delay, which is about 30 ps
-# longer to the outer taps than to the middle ones. Each tap is given the buffer size that brings its
-# column's mean register arrival nearest to the median column's, at both corners; a later column keeps the
-# strongest.
+# The builder balances each column below its tap, but not the trunk's own delay, which is still about
+# 35 ps longer at SS to the outer taps than to the middle ones. Each tap is given the buffer that brings
+# its column's mean register arrival nearest to the median column's at both corners, so a column later
+# than the median gets its fastest one.
 set tap_cells {BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L
                BUFx5_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L
                BUFx16f_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx6f_ASAP7_75t_R

@@ -13,7 +13,21 @@ read_def $::env(PICTURE_DEF)
 # A routed layout shows its signal wires instead, with the power grid and most cells hidden.
 gui::set_display_controls "Nets/Power" visible false
 gui::set_display_controls "Nets/Ground" visible false
-if {[info exists ::env(PICTURE_KIND)] && $::env(PICTURE_KIND) eq "routing"} {
+set kind [expr {[info exists ::env(PICTURE_KIND)] ? $::env(PICTURE_KIND) : "placement"}]
+if {$kind eq "clock"} {
+  # Clock nets alone, the trunk highlighted, with the SRAMs and the clock cells
+  gui::set_display_controls "Nets/*" visible false
+  gui::set_display_controls "Nets/Clock" visible true
+  foreach group {StdCells/Combinational StdCells/Sequential "StdCells/Clock tree/Clock gate"
+                 "Physical/Fill cell" Physical/Welltap Physical/Endcap} {
+    gui::set_display_controls "Instances/$group" visible false
+  }
+  gui::set_display_controls "Misc/Instances/Names" visible false
+  select -type Net -name clock_trunk* -highlight 0
+  select -type Inst -name clock_* -highlight 1
+  select -type Inst -name bank_clock_* -highlight 2
+  set width 1200
+} elseif {$kind eq "routing"} {
   foreach group {StdCells/Combinational StdCells/Sequential "StdCells/Clock tree/Clock gate"
                  "Physical/Fill cell" Physical/Welltap Physical/Endcap} {
     gui::set_display_controls "Instances/$group" visible false

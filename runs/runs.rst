@@ -6,7 +6,7 @@ corner (0.63 V, 100 C) in ps, and hold is at FF for the sign-off runs.
 Placement runs use ideal clocks and estimated wires, so their hold figure is
 only a first look. Overflow is global routing's, in tracks, and DRC counts
 the markers beyond those that stock blocks show. runs/signoff.csv holds the
-figures that sign-off recorded for run 09. Each record is in the file named in
+figures that sign-off recorded for run 12. Each record is in the file named in
 the last column.
 
 .. list-table::
@@ -112,3 +112,33 @@ the last column.
      - 0
      - 29,609
      - :doc:`03_first_signoff`
+   * - 10
+     - before 06a96d6
+     - sign-off (GDS)
+     - +128
+     - 0
+     - -7.1
+     - 22
+     - 0
+     - 29,795
+     - :doc:`04_clock_trunk`
+   * - 11
+     - 06a96d6
+     - sign-off (GDS)
+     - +144
+     - 0
+     - +6.0
+     - 28
+     - 0
+     - 29,790
+     - :doc:`04_clock_trunk`
+   * - 12
+     - 5746195
+     - sign-off (GDS)
+     - +134
+     - 0
+     - +13.6
+     - 28
+     - 0
+     - 30,030
+     - :doc:`04_clock_trunk`

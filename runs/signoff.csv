@@ -1,15 +1,15 @@
 name,figure,value
 multicast_table,bench_lookups_per_cycle,5.593
 multicast_table,bench_update_latency_max,17
-multicast_table,cell_area_um2,7137.08
+multicast_table,cell_area_um2,7558.11
 multicast_table,core_area_um2,60049.8
 multicast_table,die_area_um2,62513.2
 multicast_table,excepted_endpoints,0
 multicast_table,exceptions,2
-multicast_table,hold_slack_ns,0.009379
+multicast_table,hold_slack_ns,0.013578
 multicast_table,period_ns,1.111
-multicast_table,power_mw,79.616
-multicast_table,setup_slack_ns,0.127197
+multicast_table,power_mw,80.8899
+multicast_table,setup_slack_ns,0.133822
 multicast_table,synth_cells,32290
 multicast_table,timed_endpoints,42216
-multicast_table,wire_length_um,1.18091e+06
+multicast_table,wire_length_um,1.17756e+06
