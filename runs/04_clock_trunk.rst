@@ -96,7 +96,9 @@ Placed cells                        48,471     50,264     53,315
 Cell area                           7,137 um2  7,318 um2  7,558 um2
 =================================== ========== ========== ==========
 
-The own checks (``make checks`` with the routed
+A rebuild of the layout from commit cfe671a,
+whose flow differs from 5746195 only in comments, gave the same final DEF and
+netlist byte for byte. The own checks (``make checks`` with the routed
 netlist and DEF) pass on the layout of run 12, ``check-tree`` among them, and
 ``make checks-bad`` fails each check on its broken input as it should.
 
