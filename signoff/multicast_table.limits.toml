@@ -76,3 +76,8 @@ macro_mw = { fakeram_256x128 = 1.5 }
 [[goal]]
 figure = "bench_lookups_per_cycle"
 min = 5.5
+
+# outline fixed at RTL freeze: 428.76 x 145.80 um between the fixed neighbours
+[[goal]]
+figure = "die_area_um2"
+max = 62514
