@@ -142,3 +142,13 @@ the last column.
      - 0
      - 30,030
      - :doc:`04_clock_trunk`
+   * - 13
+     - 3938fe5
+     - global route
+     - +48.3
+     - 0
+     - +12.3
+     - 16
+     - n/a
+     - 30,148
+     - :doc:`05_seeded_placement`
