@@ -6,7 +6,7 @@ set build_dir $::env(PNR_DIR)
 set out_dir $::env(HANDOFF_DIR)
 set process $::env(HANDOFF_CORNER)
 file mkdir $out_dir
-set_thread_count $thread_count
+set_thread_count [expr {[info exists ::env(PNR_THREADS)] ? $::env(PNR_THREADS) : $thread_count}]
 
 read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 foreach vt $vt_flavors {
@@ -24,22 +24,21 @@ read_liberty $platform_dir/lib/NLDM/$macro_master.lib
 
 read_db $build_dir/final.odb
 
-# The views are timed from a copy of the SDC without its driving cells, because the timing model would
-# count the driver into every arc, and the chip's own drivers replace it.
-set sdc_file [open $::env(PNR_SDC)]
-set sdc_text [regsub -all -line {^\s*set_driving_cell .*$} [read $sdc_file] {}]
-close $sdc_file
-set view_sdc $out_dir/views_$process.sdc
-set sdc_file [open $view_sdc w]
-puts $sdc_file $sdc_text
-close $sdc_file
-set ::clock_tree_built 1
-read_sdc $view_sdc
+# The views are timed with the stand-alone SDC of mode func, which has no driving cells. A driver would be
+# counted into every arc of the timing model, and the chip's own drivers replace it.
+read_sdc $::env(HANDOFF_SDC)
 source $platform_dir/setRC.tcl
 set_extraction_rules_file $platform_dir/rcx_patterns.rules
 extract_parasitics -for_timing
 
 write_timing_model -library_name multicast_table_$process $out_dir/multicast_table_$process.lib
+
+# worst slack on the layout's own extraction, which the netlist and SPEF must give again when read back
+set setup [get_property [lindex [find_timing_paths -path_delay max] 0] slack]
+set hold [get_property [lindex [find_timing_paths -path_delay min] 0] slack]
+set report [open $::env(HANDOFF_WORK)/views_$process.slack w]
+puts $report [format "setup %.2f hold %.2f" $setup $hold]
+close $report
 
 if {$process eq "SS"} {
   write_spef $out_dir/multicast_table.spef

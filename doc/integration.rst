@@ -1,0 +1,467 @@
+Multicast group table: chip integration
+=======================================
+
+The multicast group table is a hard block of 428.76 x 145.80 um in the strip
+between the eight ingress pipes (north) and the eight egress replication
+engines (south). It takes up to one lookup per ingress pipe per cycle on its
+north edge, returns each result as eight 16-bit slices at the egress pipes'
+places on its south edge, and takes configuration packets from a source across
+the die on its west edge. Nothing connects on the east edge. It runs at 900 MHz
+on ``clk`` in ASAP7, with 16 SRAM macros (``fakeram_256x128``) in a row across
+the middle.
+
+The ports, packets and cycle timing are in :doc:`interface`, and how the block
+is built is in :doc:`plan`. Stepping A0 is signed off (sign-off run 12).
+Stepping B0 is a functional ECO of A0 with the same ports and outline.
+
+Outline and neighbours
+----------------------
+
+========================= =====================================================
+Item                      Value
+========================= =====================================================
+Die                       428.76 x 145.80 um (62,513 um2), origin at the lower
+                          left corner
+Core                      424.44 x 141.48 um, 2.16 um inside the die on every
+                          side
+SRAM row                  16 macros of 16.72 x 84 um, banks 0 to 15 west to
+                          east, bottom edge at y = 41.04 um
+North neighbour           ingress pipes 0 to 7, west to east
+South neighbour           egress replication engines 0 to 7, west to east
+West neighbour            configuration source, reset and scan
+East neighbour            none, and no pins
+========================= =====================================================
+
+The abstract LEF marks all of M1 to M9 as blocked over the whole die, so chip
+wires must not cross the block. They end at the pins on the die edge, and the
+chip's supply straps land on the block's M9 supply pins.
+
+The pins lie on the block's own M4 and M5 tracks (pitch 0.048 um, counted from
+its lower left corner), so the block must be placed with its origin on the
+chip's track grid. In a probe top with openroad's router, 73 nets to the
+block's pins (``lookup_valid``, ``config_in_valid`` and ``egress_valid``)
+routed with no violation with the origin at (25.92, 27.648) um, and the router
+found no access point for ``config_in_valid`` with the origin at
+(25.92, 27.0) um.
+
+.. image:: layout.png
+   :alt: routed A0 layout, registers coloured by unit, clock trunk in red
+
+The picture shows the routed layout of A0 (run 12) as ``make doc/layout.png``
+draws it. The registers are coloured by the unit whose RTL name they keep, and
+the other cells (gates and the buffers that repair added) are grey. The clock
+trunk runs from the clock pin in the middle of the north edge down to the
+centre line of the SRAM row, with the tap nets of the pair columns in light
+red. Pin ticks outside the die take the colour of the unit behind them.
+
+Pins
+----
+
+North and south pins are on M5 and west pins on M4. The north pins go in
+ingress pipe order, west to east, each pipe's lookup before its credit, with
+``clk`` between pipes 3 and 4. The south pins go by egress pipe in the egress
+neighbour's order. Within egress pipe e they run slice by slice, for slices
+8e to 8e+7, each slice's valid, tag and ports together (slice i = 8e + p
+carries egress pipe e's part of the result of ingress lane p). The west pins
+run north to south. The table lists each group with its bits in pin order
+(``lookup_group[0:11]`` starts with bit 0) and the x (north and south) or y
+(west) of its first and last pin, in um from the die's lower left corner.
+The table is generated from A0's pin order by ``make handoff-pin-table``, and
+``make handoff-a0`` and ``make handoff-b0`` fail while it differs from that
+stepping's pins.
+
+.. pin table begin
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Group
+     - Ports, in order
+     - Pins
+     - Layer
+     - First (um)
+     - Last (um)
+   * - north
+     - ingress pipe 0
+     - ``lookup_valid[0]``, ``lookup_group[0:11]``, ``lookup_tag[0:7]``, ``lookup_credit[0]``
+     - 22
+     - M5
+     - 3.372
+     - 54.012
+   * - north
+     - ingress pipe 1
+     - ``lookup_valid[1]``, ``lookup_group[12:23]``, ``lookup_tag[8:15]``, ``lookup_credit[1]``
+     - 22
+     - M5
+     - 56.412
+     - 107.052
+   * - north
+     - ingress pipe 2
+     - ``lookup_valid[2]``, ``lookup_group[24:35]``, ``lookup_tag[16:23]``, ``lookup_credit[2]``
+     - 22
+     - M5
+     - 109.452
+     - 160.140
+   * - north
+     - ingress pipe 3
+     - ``lookup_valid[3]``, ``lookup_group[36:47]``, ``lookup_tag[24:31]``, ``lookup_credit[3]``
+     - 22
+     - M5
+     - 162.540
+     - 213.180
+   * - north
+     - clk
+     - ``clk``
+     - 1
+     - M5
+     - 214.380
+     - 214.380
+   * - north
+     - ingress pipe 4
+     - ``lookup_valid[4]``, ``lookup_group[48:59]``, ``lookup_tag[32:39]``, ``lookup_credit[4]``
+     - 22
+     - M5
+     - 215.580
+     - 266.220
+   * - north
+     - ingress pipe 5
+     - ``lookup_valid[5]``, ``lookup_group[60:71]``, ``lookup_tag[40:47]``, ``lookup_credit[5]``
+     - 22
+     - M5
+     - 268.620
+     - 319.308
+   * - north
+     - ingress pipe 6
+     - ``lookup_valid[6]``, ``lookup_group[72:83]``, ``lookup_tag[48:55]``, ``lookup_credit[6]``
+     - 22
+     - M5
+     - 321.708
+     - 372.348
+   * - north
+     - ingress pipe 7
+     - ``lookup_valid[7]``, ``lookup_group[84:95]``, ``lookup_tag[56:63]``, ``lookup_credit[7]``
+     - 22
+     - M5
+     - 374.748
+     - 425.388
+   * - west
+     - configuration in
+     - ``config_in_data[0:63]``, ``config_in_last``, ``config_in_ready``, ``config_in_start``, ``config_in_valid``
+     - 68
+     - M4
+     - 143.244
+     - 87.468
+   * - west
+     - configuration out
+     - ``config_out_data[0:63]``, ``config_out_last``, ``config_out_ready``, ``config_out_start``, ``config_out_valid``
+     - 68
+     - M4
+     - 86.652
+     - 30.876
+   * - west
+     - reset
+     - ``rst_n``
+     - 1
+     - M4
+     - 30.060
+     - 30.060
+   * - west
+     - scan
+     - ``scan_en``, ``scan_in[0:15]``, ``scan_out[0:15]``
+     - 33
+     - M4
+     - 29.196
+     - 2.556
+   * - south
+     - egress pipe 0
+     - ``egress_valid[0:7]``, ``egress_tag[0:63]``, ``egress_ports[0:127]``
+     - 200
+     - M5
+     - 2.316
+     - 55.068
+   * - south
+     - egress pipe 1
+     - ``egress_valid[8:15]``, ``egress_tag[64:127]``, ``egress_ports[128:255]``
+     - 200
+     - M5
+     - 55.356
+     - 108.156
+   * - south
+     - egress pipe 2
+     - ``egress_valid[16:23]``, ``egress_tag[128:191]``, ``egress_ports[256:383]``
+     - 200
+     - M5
+     - 108.396
+     - 161.196
+   * - south
+     - egress pipe 3
+     - ``egress_valid[24:31]``, ``egress_tag[192:255]``, ``egress_ports[384:511]``
+     - 200
+     - M5
+     - 161.436
+     - 214.236
+   * - south
+     - egress pipe 4
+     - ``egress_valid[32:39]``, ``egress_tag[256:319]``, ``egress_ports[512:639]``
+     - 200
+     - M5
+     - 214.524
+     - 267.324
+   * - south
+     - egress pipe 5
+     - ``egress_valid[40:47]``, ``egress_tag[320:383]``, ``egress_ports[640:767]``
+     - 200
+     - M5
+     - 267.564
+     - 320.364
+   * - south
+     - egress pipe 6
+     - ``egress_valid[48:55]``, ``egress_tag[384:447]``, ``egress_ports[768:895]``
+     - 200
+     - M5
+     - 320.604
+     - 373.404
+   * - south
+     - egress pipe 7
+     - ``egress_valid[56:63]``, ``egress_tag[448:511]``, ``egress_ports[896:1023]``
+     - 200
+     - M5
+     - 373.692
+     - 426.444
+
+.. pin table end
+
+Metal and power grid
+--------------------
+
+Signals are routed on M2 to M7. The SRAMs block M1 to M4 over their own area,
+so the response crossbar runs over them on M5 to M7. The power grid is built
+as follows (flow/pdn.tcl).
+
+======= ================================ ===================================
+Layer   Power grid                       Signals
+======= ================================ ===================================
+M1      rails on every row, 0.018 um     inside the cells only
+M2      rails on every row, 0.018 um     routing
+M3      none                             routing
+M4      none of its own, the SRAMs'      routing, west pins
+        supply pins
+M5      straps 0.12 um at 5.4 um, also   routing, north and south pins
+        over every SRAM
+M6      straps 0.288 um at 21.6 um       routing, clock trunk
+M7      straps 0.544 um at 10.8 um       routing, clock trunk
+M8      straps 1.6 um at 16.2 um         none
+M9      straps 1.6 um at 16.2 um, the    none
+        block's supply pins
+======= ================================ ===================================
+
+The supply pins are the M9 straps, each 1.6 um wide and running north to
+south from y = 2.15 to 143.66 um. VSS has 27 of them, the first at
+x = 4.36 um, and VDD has 26, the first at x = 12.46 um, every 16.2 um for each
+net. The chip's grid must reach every one of them, because the block's IR
+drop figure assumes it is fed over all its M9 pins.
+
+Clock and port timing
+---------------------
+
+``clk`` enters at the middle of the north edge (x = 214.38 um). The block
+runs mode ``func`` at 1.111 ns and mode ``shift`` (``scan_en`` high) at 10 ns.
+Every port is registered at its pin, except ``config_out_ready``, and every
+port has a budget for the path outside the block (:doc:`interface`, Ports),
+with a minimum external delay of 0.
+
+The budgets count from the mean clock arrival at the block's registers, not
+from the clock pin. So the chip's tree must deliver ``clk`` to the block's pin
+earlier than to the neighbours' registers by the block's insertion, or take
+the difference from the budgets. The insertion and the spread of the port
+registers around it were measured by ``make handoff-a0`` on A0's routed
+database, with the layout's own extraction:
+
+====== ================= ============================ ==========================
+Corner Insertion (mean)  Port registers (1,926)       Furthest from the mean
+====== ================= ============================ ==========================
+SS     314.0 ps          284.8 to 354.5 ps            40.5 ps late
+TT     235.4 ps          220.8 to 274.3 ps            38.9 ps late
+FF     191.7 ps          178.7 to 228.6 ps            36.9 ps late
+====== ================= ============================ ==========================
+
+The port registers must stay within 55 ps (5% of the period) of the mean at
+every corner, which sign-off checks. Sign-off read 39.7 ps at SS in run 12.
+The latest port register is the first flop of a scan chain, a bank's write
+data register behind its bank leaf net (``bank[2].bank.pending_low[0]``).
+
+The hand-off SDCs give each delay as a ``-reference_pin`` on the clock pin of
+the register nearest the mean at all three corners (within 0.2 ps of it in
+A0). With the netlist they time the ports as sign-off's SDC does, and with the
+Liberty model in place of the netlist the budgets count from the clock pin
+plus the insertion above. The SDCs carry no driving cells. Sign-off drives
+every input from ``BUFx2_ASAP7_75t_R``, and the insertion above includes that
+driver on ``clk``.
+
+Timers differ in the clock arrival that they take at a reference pin. Timed
+once on A0's hand-off netlist, SPEF and SDC at TT, the worst output path (to
+``scan_out[10]``) read +285.8 ps in openroad, which takes the reference
+register's late arrival, and +252.6 ps in the router, which takes its early
+one.
+
+Hold into the block is thin. With ideal drivers and the minimum external
+delay of 0, the worst hold slack of A0 at FF is +4.4 ps (``make
+handoff-check-a0``), on the scan inputs into the first flops of their chains.
+At sign-off, with its drivers, it is +13.6 ps (run 12). So the chip's paths into the block must not be faster than a
+``BUFx2_ASAP7_75t_R`` on the pin with no external delay.
+
+The Liberty models are written in mode ``func``, one corner a session, without
+driving cells. ``scan_en`` is held constant in them and has no timing arc. The
+shift paths are timed by the SDC of mode ``shift`` on the netlist. Note that
+OpenSTA (openroad) leaves the registers behind clock gates untimed in mode
+``shift`` (10,353 endpoints in A0), because a gate whose test enable is held
+high passes no clock edge there. Sign-off times them.
+
+Reset and credits
+-----------------
+
+``rst_n`` is a synchronous, active-low reset on the west edge, registered at
+its pin. The table enters and leaves reset a fixed number of cycles after the
+pin, and :doc:`interface` (Reset) gives every output's behaviour cycle by
+cycle. In short, with ``rst_n`` low from cycle t to cycle u-1, lookups may be
+sent again from cycle u+1 and ``config_in_ready`` is first high in cycle u+2.
+A reset drops queued lookups and the command in progress, and keeps the
+SRAM contents.
+
+The ingress pipes' credit counters must be reset by the same ``rst_n``,
+registered once as the table registers it, so that each counter is 8 at the
+end of every cycle from t+1 to u. A counter that takes ``rst_n`` without that
+register loses the credit of a lookup sent in cycle u (:doc:`interface`,
+Credits).
+
+Power and IR drop
+-----------------
+
+Sign-off run 12 gave these figures at the typical corner, with the activity of
+the testbench's workload (0.7 lookups per pipe per cycle and one JOIN or
+LEAVE every 32 cycles) and the block fed over its M9 pins.
+
+=============================== ============ ==================================
+Figure                          Run 12       Note
+=============================== ============ ==================================
+Power at the workload           80.9 mW      estimate: each SRAM counts 4 mW
+Static IR drop, worst rail      1.11%        estimate: same SRAM power
+                                (7.8 mV)     (limit 2.5% of 0.7 V)
+=============================== ============ ==================================
+
+The kit's SRAM has a typical view only, so several figures rest on it and
+are estimates:
+
+* the SRAM power, 2.55 mW from the view at 900 MHz plus 1.5 mW added at
+  sign-off for each SRAM, about 65 mW of the 80.9 mW,
+* the IR drop, which follows from that power,
+* the SRAM delays at SS and FF, which are the typical ones with 10% derates,
+  and so every internal path into or out of an SRAM.
+
+The port paths start and end at registers, so the port budgets and the port
+arcs of the block's Liberty models do not depend on the SRAM view. The models'
+minimum period (950 ps at SS) comes from the internal paths, the SRAMs' among
+them, and so rests on it too. A chip-level drop adds to the block's own, so
+the chip's share of the 2.5% is what remains.
+
+Steppings A0 and B0
+-------------------
+
+B0 has A0's ports, pin places, supply pins and outline, and
+``make handoff-b0`` holds its pins to the table above. Its only change is in
+the bank arbitration: an update access that has waited 4 cycles is granted
+ahead of any lane, and the bank's round-robin pointer holds (:doc:`interface`,
+Bank arbitration). A0 can hold an update back for as long as lookups ask its
+bank in every cycle, and B0 must answer it within 16 cycles. The lookups at
+that bank wait a cycle more when such an update takes the slot, and the credit
+rule is unchanged.
+
+B0's timing comes from its own sign-off run. The column below is filled from
+that run once it has passed, and the B0 views' SDC headers give its insertion.
+
+=============================== ================ ==============================
+Figure                          A0 (run 12)      B0
+=============================== ================ ==============================
+Setup slack, func, SS           +134 ps          B0 run, to be filled
+Hold slack, FF                  +13.6 ps         B0 run, to be filled
+Port register skew, SS          39.7 ps          B0 run, to be filled
+Clock insertion, SS / TT / FF   314.0 / 235.4 /  B0 run, to be filled
+                                191.7 ps
+Power at the workload           80.9 mW          B0 run, to be filled
+Static IR drop                  1.11%            B0 run, to be filled
+=============================== ================ ==============================
+
+The A0 insertion is ``make handoff-a0``'s measurement, and the other A0
+figures are sign-off's.
+
+Views and how to rebuild them
+-----------------------------
+
+``make handoff`` writes both steppings' views, A0's into build/handoff/a0/ and
+B0's into build/handoff/b0/, and fails if B0's routed database
+(build/b0/pnr/final.odb) is missing. Each stepping reads its routed database,
+DEF and GDS and never rebuilds them. The views are not committed.
+
+============================== ==================================================
+File                           Contents
+============================== ==================================================
+``multicast_table.gds``        the routed layout, SRAMs as empty cells
+``multicast_table.lef``        abstract: pins, supply pins, blocked M1 to M9
+``multicast_table_SS.lib``     timing model at SS (0.63 V, 100 C), also ``_TT``
+                               and ``_FF``
+``multicast_table.v``          the routed netlist
+``multicast_table.spef``       parasitics of the layout's extraction
+``multicast_table.func.sdc``   stand-alone constraints, mode ``func``
+``multicast_table.shift.sdc``  stand-alone constraints, mode ``shift``
+``multicast_table.pins``       pin order: edge, index, pin, layer, x, y
+============================== ==================================================
+
+The SDCs are generated from the routed database by flow/handoff_sdc.tcl, which
+reads sdc/multicast_table.sdc in each mode, writes the constraints back as
+plain SDC and adds the insertion header. They need nothing of the sign-off
+installation.
+
+============================== =====================================================
+Target                         What it does
+============================== =====================================================
+``make handoff``               both steppings' views and read-back checks
+``make handoff-a0``            A0's views and checks (``handoff-b0`` for B0)
+``make handoff-views-a0``      A0's views only (``handoff-views-b0`` for B0)
+``make handoff-check-a0``      the read-back checks on A0's views (``-b0`` for B0)
+``make handoff-check-bad``     each read-back check on a broken view, which must fail
+``make handoff-pin-table``     the pin table above, from A0's pin order
+``make doc/layout.png``        the picture above, from A0's routed DEF
+============================== =====================================================
+
+Read-back checks
+----------------
+
+After writing a stepping's views, make reads them back. Each check prints a
+PASS or FAIL line, and ``make handoff-check-bad`` runs each on the broken
+views in tests/cases/bad_view.* and passes only if every one fails there.
+
+======================= ================ ============================================== =========================
+Check                   Tool             What passes                                    Broken input
+======================= ================ ============================================== =========================
+view pins               Python           LEF, each Liberty, pin order and netlist       ``bad_view.lef``,
+                                         name the same ports, LEF shapes on the pin     ``.lib``, ``.pins``, on
+                                         order's edge, layer and place, the same        the items in
+                                         directions, every port but ``scan_en`` timed   ``bad_view.expect``
+                                         against ``clk`` in each Liberty
+abstract                openroad         the LEF and each corner's Liberty read         ``bad_view.lef`` and
+                                         without a warning and name the same pins, and  ``.lib``
+                                         a wrapper links the block with every pin
+                                         connected
+netlist                 openroad         the netlist links on the kit's LEFs, with no   ``bad_view.v``
+                                         cell missing
+sdc                     openroad         each mode's SDC reads on the netlist and SPEF  ``bad_view.sdc``
+                                         without a warning, and the constraints read
+                                         are those that sdc/multicast_table.sdc set in
+                                         the layout session, less the driving cells;
+                                         in mode ``func`` no endpoint is unconstrained
+timing                  the router       the netlist, SPEF and SDC of mode ``func`` at  ``bad_view.slack``
+                                         each corner give the layout's own slack
+                                         within 0.5 ps
+pin table               Python           this document's pin table is the stepping's    ``bad_view.pins``
+======================= ================ ============================================== =========================
