@@ -11,6 +11,9 @@ scan_netlist  = $(or $(SCAN_NETLIST),$(PNR_DIR)/place.v)
 VT_LAYOUT     ?= $(PNR_DIR)/place.def
 CLOCK_STAGE   ?= cts
 LOOP_STAGE    ?= place
+# the RTL of the simulations, and the placed layout that utilization is counted on
+CHECK_RTL_LIST ?= rtl/rtl.f
+CLOCK_PLACED_DEF ?= $(PNR_DIR)/place.def
 CHECKS_SCAN_DIR ?= scan
 
 # Limits
@@ -89,7 +92,7 @@ xreset_run = poppy sim -f $(1) sim/fakeram_256x128.v $(KIT_SEQ) -nospecify tests
 
 check-xreset:
 	@mkdir -p $(CHECKS_DIR)/xreset
-	@$(call xreset_run,rtl/rtl.f) > $(CHECKS_DIR)/xreset/run.log 2>&1; status=$$?; \
+	@$(call xreset_run,$(CHECK_RTL_LIST)) > $(CHECKS_DIR)/xreset/run.log 2>&1; status=$$?; \
 	grep -v 'warning:' $(CHECKS_DIR)/xreset/run.log; \
 	test $$status -eq 0 && grep -q '^PASS xreset' $(CHECKS_DIR)/xreset/run.log
 
@@ -103,7 +106,7 @@ check-xreset-bad:
 	$(call expect_fail,check-xreset-bad,FAIL xreset,$(call xreset_run,$(CHECKS_DIR)/xreset_bad/rtl.f))
 
 # Lookup latency without bank conflicts, in poppy
-latency_run = poppy sim -f rtl/rtl.f sim/fakeram_256x128.v $(KIT_SEQ) -nospecify tests/latency_tb.sv \
+latency_run = poppy sim -f $(CHECK_RTL_LIST) sim/fakeram_256x128.v $(KIT_SEQ) -nospecify tests/latency_tb.sv \
     --top latency_tb --seed 1 +limit=$(1)
 
 check-latency:
@@ -124,7 +127,7 @@ check-vt-bad:
 
 # Clock tree and utilization, from the stage's clock report and DEF
 clock_run = $(PYTHON) scripts/clock_check.py --report $(PNR_DIR)/reports/$(CLOCK_STAGE).clock.rpt \
-    --def $(PNR_DIR)/$(CLOCK_STAGE).def --placed-def $(PNR_DIR)/place.def --lef $(KIT_LEFS) --max-deviation $(1)
+    --def $(PNR_DIR)/$(CLOCK_STAGE).def --placed-def $(CLOCK_PLACED_DEF) --lef $(KIT_LEFS) --max-deviation $(1)
 
 check-clock:
 	@$(call clock_run,$(PORT_SKEW_LIMIT))

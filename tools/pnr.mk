@@ -136,19 +136,3 @@ $(PNR_DIR)/clock.png: $(PNR_DIR)/final.stamp flow/picture.tcl
 
 pnr-clean:
 	rm -rf $(PNR_DIR)/*.stamp $(PNR_DIR)/*.odb $(PNR_DIR)/*.def $(PNR_DIR)/logs $(PNR_DIR)/reports
-
-# views for chip integration: GDS, LEF, Liberty per corner, netlist, SPEF, SDC and pin order
-HANDOFF_DIR ?= build/handoff
-.PHONY: handoff
-handoff: $(PNR_DIR)/final.gds
-	rm -rf $(HANDOFF_DIR)
-	mkdir -p $(HANDOFF_DIR)/logs
-	for corner in SS TT FF; do \
-	  PNR_DIR=$(PNR_DIR) PNR_SDC=$(PNR_SDC) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_CORNER=$$corner \
-	    $(pnr_command) flow/handoff.tcl > $(HANDOFF_DIR)/logs/$$corner.log 2>&1 \
-	    || { tail -n 20 $(HANDOFF_DIR)/logs/$$corner.log; exit 1; }; \
-	done
-	cp $(PNR_DIR)/final.gds $(HANDOFF_DIR)/multicast_table.gds
-	cp $(PNR_SDC) $(HANDOFF_DIR)/multicast_table.sdc
-	$(PYTHON) scripts/pin_order.py $(PNR_DIR)/final.def $(HANDOFF_DIR)/multicast_table.pins
-	@ls $(HANDOFF_DIR)
