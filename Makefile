@@ -11,8 +11,11 @@ include tools/tools.mk
 include tools/synth.mk
 include tools/equiv.mk
 include tools/pnr.mk
+include tools/handoff.mk
 include model/model.mk
 include tools/checks.mk
+include eco/eco.mk
+include tools/eco_layout.mk
 
 # testbench runs in Verilator, as sign-off builds them
 SIM_DIR := $(BUILD)/sim
@@ -51,19 +54,27 @@ early: pnr-place
 # the placed netlist with its scan chains is proved against the RTL
 $(PNR_DIR)/floorplan.stamp: $(SYNTH_NETLIST)
 
-ci-flow: pnr-place pnr-check pnr-check-bad pnr-picture
+ci-flow: pnr-place pnr-check pnr-check-bad pnr-picture handoff-check-bad
 	$(MAKE) equiv-scan SCAN_NETLIST=$(PNR_DIR)/place.v
 	$(MAKE) pnr-cts
 	$(MAKE) check-tree CLOCK_STAGE=cts
 	$(MAKE) check-tree-bad
 
-ci: function ci-flow early
+ci: function ci-flow early b0-function
 
-# every level from the checkout to GDS, then sign-off and the own checks
-signoff: pnr-layout $(PNR_DIR)/place.v
+# Both steppings from the checkout to GDS, B0 by its patch on A0's database, then each one's sign-off,
+# the proof of B0's layout against B0's RTL, and the own checks on both.
+B0_CHECKS = PNR_DIR=$(B0_PNR_DIR) SCAN_NETLIST=$(B0_PNR_DIR)/final.v VT_LAYOUT=$(B0_PNR_DIR)/final.def \
+    CLOCK_STAGE=final CLOCK_PLACED_DEF=$(PNR_DIR)/place.def LOOP_STAGE=final CHECKS_DIR=$(B0_DIR)/checks \
+    CHECK_RTL_LIST=$(B0_RTL_LIST)
+
+signoff: pnr-layout $(PNR_DIR)/place.v b0-synth b0-layout
 	@status=0; \
 	signoff run signoff/multicast_table.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/multicast_table || status=1; \
 	$(MAKE) checks SCAN_NETLIST=$(PNR_DIR)/final.v VT_LAYOUT=$(PNR_DIR)/final.def CLOCK_STAGE=final || status=1; \
+	signoff run signoff/multicast_table_b0.toml -j $(SIGNOFF_JOBS) --out $(B0_DIR)/signoff/multicast_table_b0 || status=1; \
+	$(MAKE) b0-equiv-layout || status=1; \
+	$(MAKE) checks $(B0_CHECKS) || status=1; \
 	exit $$status
 
 # the documents' pictures, drawn by flow/picture.tcl
