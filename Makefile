@@ -68,11 +68,14 @@ B0_CHECKS = PNR_DIR=$(B0_PNR_DIR) SCAN_NETLIST=$(B0_PNR_DIR)/final.v VT_LAYOUT=$
     CLOCK_STAGE=final CLOCK_PLACED_DEF=$(PNR_DIR)/place.def LOOP_STAGE=final CHECKS_DIR=$(B0_DIR)/checks \
     CHECK_RTL_LIST=$(B0_RTL_LIST)
 
+# SIGNOFF_ARGS=--release runs both with the release bars.
+SIGNOFF_ARGS ?=
+
 signoff: pnr-layout $(PNR_DIR)/place.v b0-synth b0-layout
 	@status=0; \
-	signoff run signoff/multicast_table.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/multicast_table || status=1; \
+	signoff run signoff/multicast_table.toml $(SIGNOFF_ARGS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/multicast_table || status=1; \
 	$(MAKE) checks SCAN_NETLIST=$(PNR_DIR)/final.v VT_LAYOUT=$(PNR_DIR)/final.def CLOCK_STAGE=final || status=1; \
-	signoff run signoff/multicast_table_b0.toml -j $(SIGNOFF_JOBS) --out $(B0_DIR)/signoff/multicast_table_b0 || status=1; \
+	signoff run signoff/multicast_table_b0.toml $(SIGNOFF_ARGS) -j $(SIGNOFF_JOBS) --out $(B0_DIR)/signoff/multicast_table_b0 || status=1; \
 	$(MAKE) b0-equiv-layout || status=1; \
 	$(MAKE) checks $(B0_CHECKS) || status=1; \
 	exit $$status

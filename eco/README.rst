@@ -58,7 +58,7 @@ Instance in build/b0/synth            RTL register
 ``\engine.age[2]$_SDFFE_PP0P_``       ``engine.age[2]``
 ===================================== ============================
 
-The netlist has 32,448 cells and 8,531 flops, against A0's 32,290 and 8,528
+The netlist has 32,517 cells and 8,531 flops, against A0's 32,290 and 8,528
 (``make b0-synth``). ``make b0-equiv`` proved it equal to the B0 RTL.
 
 Patches
@@ -193,6 +193,15 @@ job of ``b0-equiv``
 a bench patch whose context no longer matches        ``b0-src`` stops: "does not apply to A0's sources"
 ==================================================== ====================================================
 
+Layout
+------
+
+flow/eco.tcl makes the same change on A0's final database, and
+``make b0-layout`` runs it, detailed routing and A0's final stage into
+build/b0/pnr/. runs/06_eco_b0.rst records what the patch added and moved,
+its timing and sign-off, and ``make b0-equiv-layout`` proves the routed B0
+netlist equal to the B0 RTL with the scan enable held low.
+
 Sign-off
 --------
 
@@ -201,31 +210,8 @@ Sign-off
 files. It adds two goals for the ECO (at most 533 cells moved, and a worst
 update latency of 16 cycles over all runs) and a ``[frozen]`` table against
 A0's routed layout, keeping the ports, pins, pin order, outline and clock
-tree. Its ``except`` list is empty until the ECO layout shows which names the
-check reports.
-
-``signoff run signoff/multicast_table_b0.toml --only lock,design,bench -j 4
---out build/b0/signoff_function`` passed every check it ran (SIGNOFF PARTIAL,
-as with any ``--only`` run), with ``bench_lookups_per_cycle`` 5.593,
-``bench_update_latency_max`` 14 and ``bench_max_update_latency_max`` 14. A0's
-configuration gave the same verdict on the same groups into
-build/b0/signoff_a0_function/, and ``make sim`` passed every A0 run.
-
-A further run with ``--only coverage,mutants -j 4 --out
-build/b0/signoff_coverage`` passed both checks. The runs cover 279 of 281
-lines and 121 of 122 branches of the B0 RTL. The two lines and the branch left
-are the invalid-group status, which is switched off at 16 banks as in A0. The
-runs caught 30 of 30 mutants over all modules and 20 of 20 in control logic,
-among them ``update_select`` stuck at 1 in a switch's hold (caught by
-``random``, seed 2).
-
-Not run yet
------------
-
-* The goals, gate simulation and every logic, timing, layout and deck check
-  need the ECO layout (build/b0/pnr/), which this folder does not build. So
-  the cells moved and the frozen items are unchecked.
-* The ``frozen`` exceptions are not listed.
+tree. The clock tree's only exception is the three age registers, which join
+an existing leaf net.
 
 Known weaknesses
 ----------------

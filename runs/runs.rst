@@ -152,3 +152,23 @@ the last column.
      - n/a
      - 30,148
      - :doc:`05_seeded_placement`
+   * - 14
+     - before 5be2fcb
+     - B0 patch, global route
+     - -1,222
+     - -878,480
+     - +29.4
+     - 13
+     - n/a
+     - n/a
+     - :doc:`06_eco_b0`
+   * - 15
+     - 5be2fcb
+     - B0 sign-off (GDS)
+     - +73.1
+     - 0
+     - +13.3
+     - n/a
+     - 0
+     - 30,084
+     - :doc:`06_eco_b0`

@@ -13,3 +13,17 @@ multicast_table,setup_slack_ns,0.133822
 multicast_table,synth_cells,32290
 multicast_table,timed_endpoints,42216
 multicast_table,wire_length_um,1.17756e+06
+multicast_table_b0,bench_lookups_per_cycle,5.593
+multicast_table_b0,bench_update_latency_max,14
+multicast_table_b0,cell_area_um2,7611.91
+multicast_table_b0,core_area_um2,60049.8
+multicast_table_b0,die_area_um2,62513.2
+multicast_table_b0,excepted_endpoints,0
+multicast_table_b0,exceptions,2
+multicast_table_b0,hold_slack_ns,0.013338
+multicast_table_b0,period_ns,1.111
+multicast_table_b0,power_mw,80.9554
+multicast_table_b0,setup_slack_ns,0.07306
+multicast_table_b0,synth_cells,32501
+multicast_table_b0,timed_endpoints,42228
+multicast_table_b0,wire_length_um,1.18213e+06
