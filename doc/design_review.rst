@@ -29,7 +29,7 @@ tb/multicast_table_tb.sv), the Murphi model or the flow run that covers it.
      - B0 bound with the sequencer at the west edge: a JOIN to a saturated bank takes 17 cycles
      - medium
      - Sequencer in the switch cluster, write-back asks from r+1 and is granted from r+2, counted 14
-     - ``backtoback``, B0 bench run (ECO)
+     - ``backtoback`` and ``aging`` on B0 (JOIN at a saturated bank: 14 cycles), run 15
    * - O4
      - A0 arbitration stated two ways (9-way round robin or update lowest), so model and RTL can differ
      - medium
@@ -64,7 +64,7 @@ tb/multicast_table_tb.sv), the Murphi model or the flow run that covers it.
      - B0 latency had no defined start or end (15 to 17 cycles)
      - medium
      - From start beat taken to response first presented, counted in the specification
-     - ``backtoback``, B0 bench run (ECO)
+     - every B0 bench run times each command this way and prints its worst (14 cycles over all runs), run 15
    * - B1
      - ``config_out_ready`` registered at its pin arrives a cycle late, so a beat is sent twice or lost
      - medium
@@ -104,7 +104,7 @@ tb/multicast_table_tb.sv), the Murphi model or the flow run that covers it.
      - A0 may freeze with too little loop slack for the B0 gate. At +5 ps in A0, with 25 ps for the gate and its load, B0 lands at -20 ps with the database frozen
      - medium
      - A0's loop is held to a positive slack that covers the gate and its load, and the ECO is tried on A0's routed database before A0 is frozen
-     - Loop slack +139 ps at sign-off on A0's routed layout (runs/03_first_signoff.rst). Open until the ECO is tried on that database
+     - Loop slack +139 ps at A0's first sign-off and +170.6 ps in run 12. The ECO on run 12's routed database closed B0's loop at +73.1 ps at sign-off (run 15, runs/06_eco_b0.rst), with the hold term built from each switch's own grant register and 288 of A0's loop cells swapped to SLVT in place
    * - R4
      - An overlong packet is found only at the next start beat, after the command has changed the table
      - medium

@@ -12,7 +12,8 @@ the middle.
 
 The ports, packets and cycle timing are in :doc:`interface`, and how the block
 is built is in :doc:`plan`. Stepping A0 is signed off (sign-off run 12).
-Stepping B0 is a functional ECO of A0 with the same ports and outline.
+Stepping B0 is a functional ECO of A0 with the same ports and outline, and is
+signed off too (run 15).
 
 Outline and neighbours
 ----------------------
@@ -377,23 +378,28 @@ bank in every cycle, and B0 must answer it within 16 cycles. The lookups at
 that bank wait a cycle more when such an update takes the slot, and the credit
 rule is unchanged.
 
-B0's timing comes from its own sign-off run. The column below is filled from
-that run once it has passed, and the B0 views' SDC headers give its insertion.
+B0's timing comes from its own sign-off run (run 15). The B0 views' SDC
+headers give its insertion.
 
-=============================== ================ ==============================
-Figure                          A0 (run 12)      B0
-=============================== ================ ==============================
-Setup slack, func, SS           +134 ps          B0 run, to be filled
-Hold slack, FF                  +13.6 ps         B0 run, to be filled
-Port register skew, SS          39.7 ps          B0 run, to be filled
-Clock insertion, SS / TT / FF   314.0 / 235.4 /  B0 run, to be filled
-                                191.7 ps
-Power at the workload           80.9 mW          B0 run, to be filled
-Static IR drop                  1.11%            B0 run, to be filled
-=============================== ================ ==============================
+=============================== ================ ================
+Figure                          A0 (run 12)      B0 (run 15)
+=============================== ================ ================
+Setup slack, func, SS           +134 ps          +73.1 ps
+Hold slack, FF                  +13.6 ps         +13.3 ps
+Port register skew, SS          39.7 ps          39.6 ps
+Clock insertion, SS / TT / FF   314.0 / 235.4 /  314.3 / 235.6 /
+                                191.7 ps         191.8 ps
+Power at the workload           80.9 mW          81.0 mW
+Static IR drop                  1.11%            1.13%
+=============================== ================ ================
 
-The A0 insertion is ``make handoff-a0``'s measurement, and the other A0
-figures are sign-off's.
+B0's worst setup path is new. It runs from the update engine's header
+registers through the bank decode and the hold gates into the switches, and
+on into the lanes, and the patch takes 208 ps of it (runs/06_eco_b0.rst). The
+ports keep their budgets and their registers.
+
+The insertion figures are ``make handoff-a0`` and ``make handoff-b0``'s
+measurements, and the others are sign-off's.
 
 Views and how to rebuild them
 -----------------------------

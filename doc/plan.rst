@@ -125,8 +125,12 @@ the die. This costs 2,192 mostly gated flops.
 
 Stepping B0 adds one rule in the switches: an update access that has waited 4
 cycles is granted ahead of the lanes, and the bank's pointer holds. It is a
-3-bit age counter in the sequencer and one gate per switch, so the switch
-cluster keeps room for it.
+3-bit age counter in the sequencer, whose top bit is the urgent flag, and a
+hold in each switch that also takes the switch's own update grant register,
+so that the cycle after an urgent grant goes back to the lanes. B0 is built
+as an ECO on A0's routed database (eco/README.rst, flow/eco.tcl). Because
+the won bits have no net of their own in the flat netlist, the ECO gates each
+lane request's won-logic loads instead, with 256 two-input gates.
 
 Reset
 ~~~~~
