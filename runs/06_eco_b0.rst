@@ -158,3 +158,23 @@ Not done: the age flops hang on the leaf net of the engine's registers, which
 was not rebalanced. Setup in B0 rests on 288 SLVT cells on the loop, and the
 bank decode from ``header_group``, which changes only between commands, is
 timed as a single-cycle path like any other.
+
+Runs 16 and 17: the release
+---------------------------
+
+``make signoff SIGNOFF_ARGS=--release`` from a clean checkout of commit
+636b3c6 rebuilt both steppings (A0's final DEF and netlist and B0's were the
+same files, byte for byte, as those of runs 12 and 15) and ran both
+sign-offs with the release bars, the proof of B0's layout and the own checks
+on both, in 58 minutes::
+
+  SIGNOFF PASS multicast_table: 29 passed; not applicable: frozen, antenna,
+  rebuilt, levels, faults
+  SIGNOFF PASS multicast_table_b0: 30 passed; not applicable: antenna,
+  rebuilt, levels, faults
+  eqcheck: Verdict: EQUIVALENT (exit 0)
+
+The record check passed on both (16 of 16 figures within 2% of
+runs/signoff.csv), and every own check passed on both routed designs.
+``make handoff`` then wrote and read back the views of both steppings
+(handoff-check-a0 and handoff-check-b0: PASS).

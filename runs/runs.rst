@@ -172,3 +172,23 @@ the last column.
      - 0
      - 30,084
      - :doc:`06_eco_b0`
+   * - 16
+     - 636b3c6
+     - A0 release sign-off (GDS)
+     - +134
+     - 0
+     - +13.6
+     - 28
+     - 0
+     - 30,030
+     - :doc:`06_eco_b0`
+   * - 17
+     - 636b3c6
+     - B0 release sign-off (GDS)
+     - +73.1
+     - 0
+     - +13.3
+     - n/a
+     - 0
+     - 30,084
+     - :doc:`06_eco_b0`
