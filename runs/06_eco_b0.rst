@@ -144,10 +144,10 @@ and +19.1 ps hold for B0, against +122.5 and +19.0 for A0, and global
 routing estimates read -722.6 ps for the patch before its repair and +42.8 ps
 after it.
 
-Checked outside sign-off, on the same layout: eqcheck proved the routed B0
-netlist equal to B0's RTL with the scan enable low (``make b0-equiv-layout``,
-EQUIVALENT), and ``make checks`` passed on B0's routed design, the scan shift
-through all 16 chains among them. Its loop check now starts paths at the hold
+Checked outside sign-off, on the same layout: the equivalence checker proved
+the routed B0 netlist equal to B0's RTL with the scan enable low
+(``make b0-equiv-layout``, EQUIVALENT), and ``make checks`` passed on B0's
+routed design, the scan shift through all 16 chains among them. Its loop check now starts paths at the hold
 term's registers too (the age, the header's bank bits and the grant
 registers), and reads +94.5 ps for B0 on the final database with placement
 estimates, where A0's placed layout reads +125.9 ps as before. A first proof run compared the routed B0
@@ -172,7 +172,7 @@ on both, in 58 minutes::
   rebuilt, levels, faults
   SIGNOFF PASS multicast_table_b0: 30 passed; not applicable: antenna,
   rebuilt, levels, faults
-  eqcheck: Verdict: EQUIVALENT (exit 0)
+  equivalence of B0's layout with its RTL: EQUIVALENT (exit 0)
 
 The record check passed on both (16 of 16 figures within 2% of
 runs/signoff.csv), and every own check passed on both routed designs.
