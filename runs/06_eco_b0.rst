@@ -138,8 +138,11 @@ Nets rerouted                   1,516
 =============================== =========================================
 
 The 32 moved cells are A0 cells next to the new gates in the switch cluster,
-28 of them inverters, shifted by legalization by 0.22 um on average and
-0.54 um at most. The flow's own timing on its extraction read +59.0 ps setup
+28 of them inverters, shifted by 0.22 um on average and 0.54 um at most. The
+patch's setup repair moved them, although A0's cells were held against any
+change: the layout tool's repair also shifts cells by a few sites, three of
+them here away from the supply rails with the most drop. Legalization moved
+none of A0's cells. The flow's own timing on its extraction read +59.0 ps setup
 and +19.1 ps hold for B0, against +122.5 and +19.0 for A0, and global
 routing estimates read -722.6 ps for the patch before its repair and +42.8 ps
 after it.
