@@ -16,6 +16,7 @@ include model/model.mk
 include tools/checks.mk
 include eco/eco.mk
 include tools/eco_layout.mk
+include tools/grade.mk
 
 # testbench runs in Verilator, as sign-off builds them
 SIM_DIR := $(BUILD)/sim

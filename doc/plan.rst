@@ -334,3 +334,116 @@ LEAVE every 32 cycles, at least 5.5 lookups per cycle over 10,000 measured
 cycles) and gives the activity for power. The credit link, the configuration
 stream and the bank pipeline with forwarding are model-checked in Murphi
 (:doc:`model_check`).
+
+The 1.0 GHz grade of stepping B0
+--------------------------------
+
+The faster part runs the core clock at 1.0 GHz at SS (0.63 V, 100 C). The
+grade is B0's RTL as released, implemented in full in a build folder of its
+own (``build/b0_1ghz``), in B0's outline with B0's ports, pin placement and
+order, M8/M9 grid and supply pins, so that it drops into B0's place. Every
+other target stays as written; the limits are in
+``signoff/multicast_table_b0_1ghz.limits.toml``.
+
+What falls short at 1.0 ns
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A path with less than 111 ps of slack at 1.111 ns fails at 1.0 ns, since the
+port budgets are fixed in ps and the uncertainty stays at 33 ps. Slack at SS,
+func mode, from sign-off's timing of run 12 (A0) and run 15 (B0), every
+register and port endpoint (the figures were classified from the timing
+reports of those runs, by start and end register):
+
+======================= ============= ============= ======================
+Class                   Worst, run 12 Worst, run 15 Endpoints under 111 ps
+======================= ============= ============= ======================
+Issue loop, B0 hold     n/a           +73.1 ps      10 (run 15): engine
+term                                                ``header_group`` to the
+                                                    switches' ``pointer_mask``
+                                                    and ``grant_*``
+Issue loop, lanes and   +170.6 ps     above +200 ps 0
+switches
+Update engine           +173.9 ps     +100.7 ps     1 (run 15):
+(``header_*`` to bank                               ``header_group`` to
+pending registers and                               ``bank[11].high_gate``
+gates)                                              enable
+Response crossbar       +196.7 ps     +183.5 ps     0
+(bank read data and
+``result_bank`` to the
+egress registers)
+SRAM read into the      +230.9 ps     +230.5 ps     0
+bank stage
+Port paths (functional  +186.1 ps     +186.1 ps     0
+ports)
+======================= ============= ============= ======================
+
+So A0's layout would meet 1.0 ns everywhere (+22.8 ps at its worst endpoint,
+a scan input timed in func mode), and B0's misses by 38 ps on the hold term
+only, which the ECO added to a frozen placement: the bank decode of
+``header_group`` runs from the engine at the west end through the new gates
+to switch registers up to 300 um away. A full implementation of B0's RTL lets
+synthesis and placement see that path from the start; synthesis of the grade
+at 1.0 ns already names it as the latest path of its estimate.
+
+What the port budgets leave inside the block at 1.0 ns, after the 33 ps of
+uncertainty, counted from the registers' mean clock arrival:
+
+========================== ======== ======== ==================================
+Ports                      Budget   Left     Worst slack at 1.111 ns (run 12)
+========================== ======== ======== ==================================
+``lookup_*`` in (north)    450 ps   517 ps   +330.6 ps, into ``arrival_tag``
+``lookup_credit`` out      450 ps   517 ps   +375.8 ps
+``egress_*`` out (south)   500 ps   467 ps   +276.9 ps, from the ``ports``
+                                             registers of egress 6
+``config_in_*`` in (west)  600 ps   367 ps   +191.0 ps, into ``beat_data``
+``config_out_ready`` in    600 ps   367 ps   +205.2 ps, into the engine's
+                                             ``in_progress`` and the
+                                             ``config_out`` load enable
+``config_out_*`` out       600 ps   367 ps   +214.9 ps
+``rst_n`` in               600 ps   367 ps   +187.3 ps
+========================== ======== ======== ==================================
+
+Each keeps at least 76 ps at 1.0 ns with run 12's placement, so the ports
+need no change of RTL or pins; the west ones are the tightest and stay
+watched.
+
+What costs most, and the plan for it
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run 12 grew from 32,290 cells after synthesis to 53,315 placed. Its logs
+count 5,809 hold buffers at global route and about 14,000 buffers and
+inverters from slew, setup and placement repair, most of them on the
+engine's broadcast of ``header_*`` and ``beat_data`` to the 16 banks and on
+the response crossbar. The placed picture (``doc/layout_placed.png``) shows
+the logic as one cloud under the middle of the SRAM row, with the ends of the
+die nearly empty.
+
+- Hold. Most hold endpoints are short paths that need tens of ps at FF: the
+  SRAMs' inputs (about 50 ps each) and the scan links. The repair pads them
+  with the smallest buffers, 3 to 5 a pin. The kit's delay cells (HB1 to HB4,
+  which the platform bars with the other xp sizes) give the same delay in one
+  cell, so the grade lets hold repair alone use the RVT ones
+  (``hold_extra_cells`` in ``flow/settings_b0_1ghz.tcl``); setup repair and
+  synthesis still may not.
+- Broadcast and crossbar buffering follows the distance from the engine to
+  the banks and from the banks to the egress places, which the outline and
+  pins fix. Synthesis at 1.0 ns and placement see the same nets; no RTL
+  change is planned for them, since run 12 left them 100 to 200 ps above
+  the new bar.
+- Placement. The cloud in the middle is the timing-driven placer's answer to
+  a crossbar in which every lane reaches every bank and every egress place.
+  Run 13 seeded the bank registers at their SRAMs and lost 66 ps of setup
+  and 30 ps of loop slack, so the grade does not seed. Its one placement
+  question is the density target (0.62 in A0): a lower target spreads the
+  cloud towards the ends, with room for hold and repair buffers next to
+  their loads, at the cost of longer crossbar wires. The grade is run at
+  A0's 0.62 and at 0.52 side by side, and the one with the better setup and
+  overflow at global route goes on.
+- Vt. Synthesis maps to LVT first, then RVT, as in A0; repair may swap to
+  SLVT, whose share the checks hold to 25%.
+- Clock tree. A0's trunk, taps and bank leaf nets stay as they are: the port
+  budgets count from the registers' mean arrival, so insertion delay costs
+  the ports nothing, and the tree met the skew bar with 15 ps to spare.
+
+The grade changes no RTL unless a path report shows that layout can't close
+a path; runs/ records each run with its table.

@@ -29,6 +29,17 @@ set_dont_use $dont_use_cells
 # clock routing
 set min_clock_layer M4
 
+# Hold repair, with the cells that settings free for it alone
+proc repair_hold {margin} {
+  if {[llength $::hold_extra_cells] > 0} {
+    unset_dont_use $::hold_extra_cells
+  }
+  repair_timing -hold -hold_margin $margin
+  if {[llength $::hold_extra_cells] > 0} {
+    set_dont_use $::hold_extra_cells
+  }
+}
+
 proc connect_supplies {} {
   add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
   add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground

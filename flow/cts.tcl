@@ -361,7 +361,7 @@ report_taps cts_tree $taps
 # The SDC is read again after each.
 repair_timing -setup -skip_pin_swap
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 10
+repair_hold 10
 load_timing 1
 repair_timing -setup -skip_pin_swap
 unset_case_analysis [get_ports scan_en]

@@ -40,10 +40,19 @@ foreach inst [$block getInsts] {
   }
 }
 
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set rows [expr {round(sqrt($core_area / $aspect_ratio) * $dbu / $row_height)}]
+if {[llength $core_size] == 2} {
+  # a fixed outline: the core size is given, on whole rows and sites
+  set rows [expr {round([to_dbu [lindex $core_size 1]] / double($row_height))}]
+  set sites [expr {round([to_dbu [lindex $core_size 0]] / double($site_width))}]
+  if {abs($rows * $row_height - [to_dbu [lindex $core_size 1]]) > 1 || abs($sites * $site_width - [to_dbu [lindex $core_size 0]]) > 1} {
+    error "core size $core_size is not a whole number of rows and sites"
+  }
+} else {
+  set core_area [expr {($cell_area + $macro_area) / $utilization}]
+  set rows [expr {round(sqrt($core_area / $aspect_ratio) * $dbu / $row_height)}]
+  set sites [expr {round($aspect_ratio * $rows * $row_height / $site_width)}]
+}
 set core_height [expr {$rows * $row_height}]
-set sites [expr {round($aspect_ratio * $core_height / $site_width)}]
 set core_width [expr {$sites * $site_width}]
 set margin [snap_down [to_dbu $die_margin] $row_height]
 set die_width [expr {$core_width + 2 * $margin}]

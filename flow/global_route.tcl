@@ -22,7 +22,7 @@ global_route -start_incremental
 repair_timing -setup -skip_pin_swap
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -hold -hold_margin 30
+repair_hold 30
 load_timing
 detailed_placement
 connect_supplies

@@ -9,6 +9,8 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFL* DFFASR*}
 
 # floorplan
 set site_name      asap7sc7p5t
+# A core size in um, width and height, fixes the outline; empty derives it from the utilization.
+set core_size      {}
 set utilization    0.46
 set aspect_ratio   3.0
 set die_margin     2.16
@@ -53,3 +55,11 @@ set scan_strip_width 10.8
 
 # placement
 set place_density   0.62
+
+# hold repair: cells barred above that hold repair alone may use (none here)
+set hold_extra_cells {}
+
+# A variant's settings where they differ from these, named by the environment
+if {[info exists ::env(PNR_EXTRA_SETTINGS)] && $::env(PNR_EXTRA_SETTINGS) ne ""} {
+  source $::env(PNR_EXTRA_SETTINGS)
+}

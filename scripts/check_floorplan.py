@@ -156,7 +156,7 @@ class Report:
 
 
 def check(args):
-    settings = read_settings([args.settings])
+    settings = read_settings(args.settings)
     platform = settings["platform_dir"]
     lefs = [os.path.join(platform, "lef", f"asap7sc7p5t_28_{vt}_1x_220121a.lef")
             for vt in settings["vt_flavors"].split()]
@@ -178,14 +178,22 @@ def check(args):
         if entry["master"] != tap_master:
             width, height = sizes.get(entry["master"], (0.0, 0.0))
             used += width * height
-    target = float(settings["utilization"])
     utilization = used / (core_width * core_height)
-    report.item("utilization", abs(utilization - target) <= args.tolerance,
-                f"{100 * utilization:.2f}% of a {core_width:.2f} x {core_height:.2f} um core, "
-                f"target {100 * target:.0f}% within {100 * args.tolerance:.1f} points")
-    aspect = core_width / core_height
-    report.item("aspect", abs(aspect / float(settings["aspect_ratio"]) - 1) <= 0.01,
-                f"width over height {aspect:.3f}")
+    fixed = settings.get("core_size", "").split()
+    if fixed:
+        # a fixed outline: the core must be the given size, and the utilization is what follows
+        width, height = (float(value) for value in fixed)
+        report.item("core_size", abs(core_width - width) <= 0.01 and abs(core_height - height) <= 0.01,
+                    f"{core_width:.2f} x {core_height:.2f} um core, fixed at {width:.2f} x {height:.2f}; "
+                    f"utilization {100 * utilization:.2f}%")
+    else:
+        target = float(settings["utilization"])
+        report.item("utilization", abs(utilization - target) <= args.tolerance,
+                    f"{100 * utilization:.2f}% of a {core_width:.2f} x {core_height:.2f} um core, "
+                    f"target {100 * target:.0f}% within {100 * args.tolerance:.1f} points")
+        aspect = core_width / core_height
+        report.item("aspect", abs(aspect / float(settings["aspect_ratio"]) - 1) <= 0.01,
+                    f"width over height {aspect:.3f}")
     die = placed.die
     margins = [core[0] - die[0], core[1] - die[1], die[2] - core[2], die[3] - core[3]]
     report.item("die_margin", all(0 < m <= 5 for m in margins),
@@ -437,7 +445,7 @@ def check(args):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--settings", required=True)
+    parser.add_argument("--settings", required=True, nargs="+", help="settings files, later ones overriding")
     parser.add_argument("--floorplan", required=True, help="DEF of the floorplan stage")
     parser.add_argument("--placed", required=True, help="DEF of a later stage")
     parser.add_argument("--limits", required=True)

@@ -16,7 +16,19 @@ if {$sdc_mode ni {func shift}} {
 set tree_built [expr {[info exists ::clock_tree_built] && $::clock_tree_built}]
 
 # Clock clk
-set clock_period [dict get {func 1111 shift 10000} $sdc_mode]
+# The functional period is 1111 ps (900 MHz) unless the mode's variable FUNC_PERIOD_PS, or the same name in
+# the environment, gives another: the 1.0 GHz grade sets 1000. Scan shift stays at 10 ns.
+if {[info exists ::FUNC_PERIOD_PS]} {
+    set func_period $::FUNC_PERIOD_PS
+} elseif {[info exists ::env(FUNC_PERIOD_PS)] && $::env(FUNC_PERIOD_PS) ne ""} {
+    set func_period $::env(FUNC_PERIOD_PS)
+} else {
+    set func_period 1111
+}
+if {![string is double -strict $func_period] || $func_period <= 0} {
+    error "multicast_table.sdc: FUNC_PERIOD_PS '$func_period' is not a period in ps"
+}
+set clock_period [dict get [list func $func_period shift 10000] $sdc_mode]
 create_clock -name clk -period $clock_period [get_ports clk]
 set_clock_uncertainty -setup 33 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
