@@ -157,7 +157,7 @@ check-tree-bad:
 $(CHECKS_DIR)/loop/reports/loop_slack.txt: $(PNR_DIR)/$(LOOP_STAGE).odb flow/loop_slack.tcl
 	@mkdir -p $(CHECKS_DIR)/loop/reports
 	ln -sf $(abspath $(PNR_DIR)/$(LOOP_STAGE).odb) $(CHECKS_DIR)/loop/$(LOOP_STAGE).odb
-	LOOP_STAGE=$(LOOP_STAGE) PNR_DIR=$(CHECKS_DIR)/loop PNR_SDC=$(PNR_SDC) $(pnr_command) flow/loop_slack.tcl \
+	LOOP_STAGE=$(LOOP_STAGE) PNR_DIR=$(CHECKS_DIR)/loop PNR_SDC=$(PNR_SDC) $(pnr_env) $(pnr_command) flow/loop_slack.tcl \
 	    > $(CHECKS_DIR)/loop/loop_slack.log 2>&1 || { tail -n 20 $(CHECKS_DIR)/loop/loop_slack.log; exit 1; }
 
 check-loop: $(CHECKS_DIR)/loop/reports/loop_slack.txt

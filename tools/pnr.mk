@@ -12,7 +12,12 @@ PYTHON      ?= python3
 KLAYOUT     ?= klayout
 
 pnr_command = $(LAYPNR) -exit -no_init -no_splash -threads $(PNR_THREADS)
-pnr_shared  = flow/setup.tcl flow/settings.tcl
+# A variant's settings file and functional period (ps), both empty for A0
+PNR_EXTRA_SETTINGS ?=
+FUNC_PERIOD_PS ?=
+pnr_shared  = flow/setup.tcl flow/settings.tcl $(PNR_EXTRA_SETTINGS)
+pnr_variant = $(if $(PNR_EXTRA_SETTINGS)$(FUNC_PERIOD_PS), settings $(PNR_EXTRA_SETTINGS) period $(FUNC_PERIOD_PS))
+pnr_env     = PNR_EXTRA_SETTINGS=$(PNR_EXTRA_SETTINGS) FUNC_PERIOD_PS=$(FUNC_PERIOD_PS)
 
 # Stages in order. Each one sums its script, the shared files, the stage before it and the inputs below.
 # The stages after placement time both corners and run on more threads.
@@ -50,12 +55,12 @@ $(PNR_DIR)/%.stamp: pnr-force
 	@test -f "$(PNR_NETLIST)" || { echo "pnr: netlist $(PNR_NETLIST) is missing (set PNR_NETLIST)"; exit 1; }
 	@test -n "$(PNR_SDC)" && test -f "$(PNR_SDC)" || { echo "pnr: no SDC in sdc/ (set PNR_SDC)"; exit 1; }
 	@mkdir -p $(PNR_DIR)/logs
-	@sum=$$( { cat $(pnr_shared) flow/$*.tcl $(pnr_inputs_$*); echo '$(call pnr_stage_command,$*)'; } | sha256sum | cut -d' ' -f1 ); \
+	@sum=$$( { cat $(pnr_shared) flow/$*.tcl $(pnr_inputs_$*); echo '$(call pnr_stage_command,$*)$(pnr_variant)'; } | sha256sum | cut -d' ' -f1 ); \
 	if [ -f $@ ] && [ "$$(cat $@)" = "$$sum" ] && [ -f $(PNR_DIR)/$*.odb ] && [ -f $(PNR_DIR)/$*.def ]; then \
 	  echo "pnr $*: inputs unchanged"; \
 	else \
 	  rm -f $@; start=$$(date +%s); echo "pnr $*: running, log in $(PNR_DIR)/logs/$*.log"; \
-	  PNR_DIR=$(PNR_DIR) PNR_NETLIST=$(PNR_NETLIST) PNR_SDC=$(PNR_SDC) PNR_THREADS=$(call pnr_stage_threads,$*) \
+	  PNR_DIR=$(PNR_DIR) PNR_NETLIST=$(PNR_NETLIST) PNR_SDC=$(PNR_SDC) PNR_THREADS=$(call pnr_stage_threads,$*) $(pnr_env) \
 	    $(call pnr_stage_command,$*) flow/$*.tcl > $(PNR_DIR)/logs/$*.log 2>&1 \
 	    || { tail -n 20 $(PNR_DIR)/logs/$*.log; echo "pnr $*: failed"; exit 1; }; \
 	  if grep -E '^\[WARNING STA-[0-9]+\] .* not found' $(PNR_DIR)/logs/$*.log; then \
@@ -67,7 +72,7 @@ pnr-force:
 
 # worst slack of the issue loop on the placed layout
 pnr-loop-slack: $(PNR_DIR)/place.stamp
-	LOOP_STAGE=place PNR_DIR=$(PNR_DIR) PNR_SDC=$(PNR_SDC) $(pnr_command) flow/loop_slack.tcl \
+	LOOP_STAGE=place PNR_DIR=$(PNR_DIR) PNR_SDC=$(PNR_SDC) $(pnr_env) $(pnr_command) flow/loop_slack.tcl \
 	    > $(PNR_DIR)/logs/loop_slack.log 2>&1 || { tail -n 20 $(PNR_DIR)/logs/loop_slack.log; exit 1; }
 	@cat $(PNR_DIR)/reports/loop_slack.txt
 
@@ -78,7 +83,7 @@ $(PNR_DIR)/place.v: $(PNR_DIR)/place.stamp
 
 # picture of the placed layout
 pnr-picture: $(PNR_DIR)/place.stamp
-	@sum=$$(cat flow/picture.tcl flow/settings.tcl $(PNR_DIR)/place.stamp | sha256sum | cut -d' ' -f1); \
+	@sum=$$(cat flow/picture.tcl flow/settings.tcl $(PNR_EXTRA_SETTINGS) $(PNR_DIR)/place.stamp | sha256sum | cut -d' ' -f1); \
 	if [ -f $(PNR_DIR)/place.png ] && [ "$$(cat $(PNR_DIR)/picture.stamp 2>/dev/null)" = "$$sum" ]; then \
 	  echo "pnr picture: inputs unchanged"; \
 	else \
@@ -90,7 +95,7 @@ pnr-picture: $(PNR_DIR)/place.stamp
 
 # floorplan and scan targets on the placed layout
 pnr-check: $(PNR_DIR)/place.stamp
-	@$(PYTHON) scripts/check_floorplan.py --settings flow/settings.tcl \
+	@$(PYTHON) scripts/check_floorplan.py --settings flow/settings.tcl $(PNR_EXTRA_SETTINGS) \
 	  --floorplan $(PNR_DIR)/floorplan.def --placed $(PNR_DIR)/place.def --limits $(PNR_LIMITS) \
 	  > $(PNR_DIR)/reports/check_floorplan.rpt; status=$$?; cat $(PNR_DIR)/reports/check_floorplan.rpt; exit $$status
 

@@ -6,6 +6,8 @@ export FLOW_HOME
 
 RTL_LIST ?= rtl/rtl.f
 SDC ?= sdc/multicast_table.sdc
+# functional period in ps for a speed grade; empty keeps the SDC's own
+FUNC_PERIOD_PS ?=
 SYNTH_DIR ?= $(BUILD)/synth
 SYNTH_NETLIST = $(SYNTH_DIR)/multicast_table.v
 
@@ -33,13 +35,13 @@ synth: $(SYNTH_NETLIST)
 # Synthesis runs again only when the sum over its inputs' contents changes, not their dates.
 $(SYNTH_NETLIST): synth-force
 	@mkdir -p $(SYNTH_DIR)
-	@sum=$$( { cat $(RTL_LIST) $(RTL_SOURCES) $(SDC) tools/synth.tcl; echo '$(SYNTH_LIBS) $(THREADS)'; } \
+	@sum=$$( { cat $(RTL_LIST) $(RTL_SOURCES) $(SDC) tools/synth.tcl; echo '$(SYNTH_LIBS) $(THREADS)$(if $(FUNC_PERIOD_PS), period $(FUNC_PERIOD_PS))'; } \
 	    | sha256sum | cut -d' ' -f1 ); \
 	if [ -f $@ ] && [ "$$(cat $(SYNTH_DIR)/synth.stamp 2>/dev/null)" = "$$sum" ]; then \
 	  echo "synth: inputs unchanged"; \
 	else \
 	  rm -f $(SYNTH_DIR)/synth.stamp; echo "synth: running, log in $(SYNTH_DIR)/synth.log"; \
-	  SYNTH_LIBS="$(strip $(SYNTH_LIBS))" SYNTH_LEFS="$(strip $(SYNTH_LEFS))" \
+	  SYNTH_LIBS="$(strip $(SYNTH_LIBS))" SYNTH_LEFS="$(strip $(SYNTH_LEFS))" FUNC_PERIOD_PS=$(FUNC_PERIOD_PS) \
 	    gatesyn --run-record $(SYNTH_DIR)/run.json tools/synth.tcl \
 	    $(RTL_LIST) $(SDC) $(SYNTH_DIR) $(THREADS) > $(SYNTH_DIR)/synth.log 2>&1 \
 	    || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }; \
