@@ -40,6 +40,10 @@ b0-force:
 # routed layout: database, DEF, netlist, GDS and picture
 b0-layout: b0-gds b0-picture
 
+# The GDS and picture rules below serve B0's folder only when it is not also PNR_DIR (as in B0's checks),
+# where tools/pnr.mk's rules for the same files stand, so that each target has one recipe.
+ifneq ($(abspath $(B0_PNR_DIR)),$(abspath $(PNR_DIR)))
+
 b0-gds: $(B0_PNR_DIR)/final.gds
 $(B0_PNR_DIR)/final.gds: $(B0_PNR_DIR)/final.stamp flow/gds_merge.py
 	$(KLAYOUT) -zz -r flow/gds_merge.py -rd def=$(B0_PNR_DIR)/final.def -rd gds=$@.part \
@@ -52,3 +56,4 @@ $(B0_PNR_DIR)/final.png: $(B0_PNR_DIR)/final.stamp flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(B0_PNR_DIR)/final.def PICTURE_PNG=$(abspath $@) PICTURE_KIND=routing \
 	  $(OPENROAD) -no_init -no_splash -gui -exit flow/picture.tcl > $(B0_PNR_DIR)/logs/final_picture.log 2>&1 \
 	  && test -s $@ || { tail -n 20 $(B0_PNR_DIR)/logs/final_picture.log; exit 1; }
+endif
