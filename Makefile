@@ -17,6 +17,7 @@ include tools/checks.mk
 include eco/eco.mk
 include tools/eco_layout.mk
 include tools/grade.mk
+include tools/mutant_proof.mk
 
 # testbench runs in Verilator, as sign-off builds them
 SIM_DIR := $(BUILD)/sim
@@ -61,7 +62,7 @@ ci-flow: pnr-place pnr-check pnr-check-bad pnr-picture handoff-check-bad
 	$(MAKE) check-tree CLOCK_STAGE=cts
 	$(MAKE) check-tree-bad
 
-ci: function ci-flow early b0-function
+ci: function ci-flow early b0-function proof-survivor9 proof-survivor9-bad
 
 # Both steppings from the checkout to GDS, B0 by its patch on A0's database, then each one's sign-off,
 # the proof of B0's layout against B0's RTL, and the own checks on both.
@@ -75,7 +76,8 @@ SIGNOFF_ARGS ?=
 signoff: pnr-layout $(PNR_DIR)/place.v b0-synth b0-layout
 	@status=0; \
 	signoff run signoff/multicast_table.toml $(SIGNOFF_ARGS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/multicast_table || status=1; \
-	$(MAKE) checks SCAN_NETLIST=$(PNR_DIR)/final.v VT_LAYOUT=$(PNR_DIR)/final.def CLOCK_STAGE=final || status=1; \
+	$(MAKE) checks SCAN_NETLIST=$(PNR_DIR)/final.v VT_LAYOUT=$(PNR_DIR)/final.def CLOCK_STAGE=final LOOP_STAGE=final \
+	    || status=1; \
 	signoff run signoff/multicast_table_b0.toml $(SIGNOFF_ARGS) -j $(SIGNOFF_JOBS) --out $(B0_DIR)/signoff/multicast_table_b0 || status=1; \
 	$(MAKE) b0-equiv-layout || status=1; \
 	$(MAKE) checks $(B0_CHECKS) || status=1; \
