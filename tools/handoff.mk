@@ -9,19 +9,23 @@ HANDOFF_CORNERS  := SS TT FF
 HANDOFF_MODES    := func shift
 HANDOFF_UNTIMED  := scan_en
 
-handoff_steppings := a0 b0
+handoff_steppings := a0 b0 b0_1ghz
 handoff_pnr_a0 = $(HANDOFF_A0_PNR)
 handoff_pnr_b0 = $(HANDOFF_B0_PNR)
+handoff_pnr_b0_1ghz = $(G1_PNR_DIR)
+# the grade's SDC takes its period from the environment, as in its layout
+handoff_env_b0_1ghz = FUNC_PERIOD_PS=$(G1_PERIOD)
 handoff_laypnr   = PNR_THREADS=$(HANDOFF_THREADS) $(LAYPNR) -exit -no_init -no_splash -threads $(HANDOFF_THREADS)
 handoff_openroad = $(OPENROAD) -exit -no_init -no_splash -threads $(HANDOFF_THREADS)
 
 .PHONY: handoff handoff-check-bad $(foreach kind,handoff handoff-views handoff-check,$(handoff_steppings:%=$(kind)-%))
 
 # one stepping at a time, to stay within the thread count
-handoff: handoff-a0 handoff-b0
+handoff: handoff-a0 handoff-b0 handoff-b0_1ghz
 .NOTPARALLEL: handoff
 
-# The routed database is read, never rebuilt here: A0's is signed off, and B0's comes from its own ECO run.
+# The routed database is read, never rebuilt here: A0's is signed off, B0's comes from its own ECO run, and the
+# grade's from its own layout.
 $(handoff_steppings:%=handoff-views-%): handoff-views-%:
 	@for file in final.odb final.def final.gds; do \
 	  test -f $(handoff_pnr_$*)/$$file || { echo "handoff-$*: $(handoff_pnr_$*)/$$file is missing"; exit 1; }; \
@@ -30,7 +34,7 @@ $(handoff_steppings:%=handoff-views-%): handoff-views-%:
 	mkdir -p $(HANDOFF_ROOT)/$* $(HANDOFF_WORK)/$*/logs
 	@for mode in $(HANDOFF_MODES); do \
 	  echo "handoff-$*: SDC of mode $$mode"; \
-	  PNR_DIR=$(handoff_pnr_$*) PNR_SDC=$(PNR_SDC) HANDOFF_DIR=$(HANDOFF_ROOT)/$* HANDOFF_WORK=$(HANDOFF_WORK)/$* \
+	  $(handoff_env_$*) PNR_DIR=$(handoff_pnr_$*) PNR_SDC=$(PNR_SDC) HANDOFF_DIR=$(HANDOFF_ROOT)/$* HANDOFF_WORK=$(HANDOFF_WORK)/$* \
 	    HANDOFF_MODE=$$mode $(handoff_laypnr) flow/handoff_sdc.tcl > $(HANDOFF_WORK)/$*/logs/sdc_$$mode.log 2>&1 \
 	    || { tail -n 20 $(HANDOFF_WORK)/$*/logs/sdc_$$mode.log; exit 1; }; \
 	done
