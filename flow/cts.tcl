@@ -202,6 +202,28 @@ if {[llength [$trunk_net getITerms]] != 3} {
 }
 set trunk_nets [concat [list $trunk_net] [lmap driver $drivers {[$driver getFirstOutput] getNet}]]
 
+# Where the settings ask for it, the two drivers are put in the row that starts on the centre line, on the
+# site grid, clear of the middle SRAMs, and held there, so that legalization cannot move them a row off it.
+if {$trunk_drivers_fixed} {
+  set core [$block getCoreArea]
+  set site [[lindex [$block getRows] 0] getSite]
+  set site_step [$site getWidth]
+  set row_step [$site getHeight]
+  set row_y [expr {[$core yMin] + (($centre_y - [$core yMin]) / $row_step) * $row_step}]
+  # The west driver ends at west_x, left of the middle pair's west SRAM, and the east one starts at east_x.
+  foreach driver $drivers side {west east} {
+    set width [[$driver getMaster] getWidth]
+    if {$side eq "west"} {
+      set x [expr {[$core xMin] + (($west_x - $width - [$core xMin]) / $site_step) * $site_step}]
+    } else {
+      set x [expr {[$core xMin] + (($east_x - [$core xMin] + $site_step - 1) / $site_step) * $site_step}]
+    }
+    $driver setLocation $x $row_y
+    $driver setPlacementStatus FIRM
+    puts "trunk driver [$driver getName] held at ([microns $x], [microns $row_y])"
+  }
+}
+
 # The trunk keeps to M6 and M7, double spaced there, and neither it nor its cells are touched by the tree
 # builder or by repair. A wider trunk was tried: sign-off's extraction gave the wide wire the resistance of a
 # narrow one while the layout tool's did not, so the two timed the path to a far tap 50 ps apart at FF.

@@ -59,6 +59,9 @@ set place_density   0.62
 # hold repair: cells barred above that hold repair alone may use (none here)
 set hold_extra_cells {}
 
+# clock tree: hold the trunk's two drivers in the row on the centre line (A0 lets legalization place them)
+set trunk_drivers_fixed 0
+
 # A variant's settings where they differ from these, named by the environment
 if {[info exists ::env(PNR_EXTRA_SETTINGS)] && $::env(PNR_EXTRA_SETTINGS) ne ""} {
   source $::env(PNR_EXTRA_SETTINGS)
