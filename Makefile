@@ -62,18 +62,19 @@ ci-flow: pnr-place pnr-check pnr-check-bad pnr-picture handoff-check-bad
 	$(MAKE) check-tree CLOCK_STAGE=cts
 	$(MAKE) check-tree-bad
 
-ci: function ci-flow early b0-function proof-survivor9 proof-survivor9-bad
+ci: function ci-flow early b0-function g1-function proof-survivor9 proof-survivor9-bad
 
-# Both steppings from the checkout to GDS, B0 by its patch on A0's database, then each one's sign-off,
-# the proof of B0's layout against B0's RTL, and the own checks on both.
+# Both steppings from the checkout to GDS, B0 by its patch on A0's database, and B0's 1.0 GHz grade by
+# its own full implementation, then each one's sign-off, the proof of B0's layout against B0's RTL, and
+# the own checks on all three.
 B0_CHECKS = PNR_DIR=$(B0_PNR_DIR) SCAN_NETLIST=$(B0_PNR_DIR)/final.v VT_LAYOUT=$(B0_PNR_DIR)/final.def \
     CLOCK_STAGE=final CLOCK_PLACED_DEF=$(PNR_DIR)/place.def LOOP_STAGE=final CHECKS_DIR=$(B0_DIR)/checks \
     CHECK_RTL_LIST=$(B0_RTL_LIST)
 
-# SIGNOFF_ARGS=--release runs both with the release bars.
+# SIGNOFF_ARGS=--release runs all three with the release bars.
 SIGNOFF_ARGS ?=
 
-signoff: pnr-layout $(PNR_DIR)/place.v b0-synth b0-layout
+signoff: pnr-layout $(PNR_DIR)/place.v b0-synth b0-layout g1-design g1-layout
 	@status=0; \
 	signoff run signoff/multicast_table.toml $(SIGNOFF_ARGS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/multicast_table || status=1; \
 	$(MAKE) checks SCAN_NETLIST=$(PNR_DIR)/final.v VT_LAYOUT=$(PNR_DIR)/final.def CLOCK_STAGE=final LOOP_STAGE=final \
@@ -81,6 +82,9 @@ signoff: pnr-layout $(PNR_DIR)/place.v b0-synth b0-layout
 	signoff run signoff/multicast_table_b0.toml $(SIGNOFF_ARGS) -j $(SIGNOFF_JOBS) --out $(B0_DIR)/signoff/multicast_table_b0 || status=1; \
 	$(MAKE) b0-equiv-layout || status=1; \
 	$(MAKE) checks $(B0_CHECKS) || status=1; \
+	signoff run signoff/multicast_table_b0_1ghz.toml $(SIGNOFF_ARGS) -j $(SIGNOFF_JOBS) \
+	    --out $(G1_DIR)/signoff/multicast_table_b0_1ghz || status=1; \
+	$(MAKE) g1-checks || status=1; \
 	exit $$status
 
 # the documents' pictures, drawn by flow/picture.tcl
