@@ -162,6 +162,39 @@ was not rebalanced. Setup in B0 rests on 288 SLVT cells on the loop, and the
 bank decode from ``header_group``, which changes only between commands, is
 timed as a single-cycle path like any other.
 
+Mutant survivor 9
+-----------------
+
+Sign-off's mutant draw on B0 (runs 15 and 17) caught 29 of its 30 mutants.
+The one left, number 9 of the draw, holds ``reset_register.reset`` at 0 in
+the enable of a queue entry's clock gate, the ``| reset`` term of
+``entry[i].gate`` in rtl/lookup_lane.sv (lane 6, entry 0 in the draw). The
+draw listed it as equivalent, not caught. The term only keeps the gate's
+enable known during reset: an entry is written before it is read after every
+reset, so dropping it should not show at the ports.
+
+``make proof-survivor9`` proves that. The equivalence checker compares the
+module ``lookup_lane`` as written with a copy in which entry 0's term is
+removed (the other five entries keep theirs), at all 38 outputs, in its reset
+mode: from any two power-ups, with every register that has no reset free in
+both designs, after 5 cycles of ``reset`` and with ``scan_en`` held at 0; the
+inputs are free after that, later resets of any length included. Five cycles
+are the fewest after which every register of the original lane is set by
+reset or by the inputs (with four, ``result_bank`` still shows its power-up and
+the original fails against itself). Both designs use the kit's clock gate
+cell from its Liberty. Outcome: EQUIVALENT, in 12 s. Its bad case,
+``make proof-survivor9-bad``, inverts the same term in entry 0 (as the
+bench's caught mutant 97 does) and must get a difference: NOT-EQUIVALENT,
+at one of the lane's ``head_request`` outputs (which one varies from run to
+run).
+
+Limits of the proof: the original is read by synthesis's reference reader and
+the mutant by Yosys, since the checker takes word-level cells only on its
+golden side; a first reset shorter than 5 cycles is not covered; and the
+wider change, the term dropped from all six entries, was left INCONCLUSIVE by
+the checker after 5 minutes (no relation between the registers found), so
+only the drawn mutant is proved. The design and the draw stay as they are.
+
 Runs 16 and 17: the release
 ---------------------------
 
