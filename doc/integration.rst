@@ -13,7 +13,8 @@ the middle.
 The ports, packets and cycle timing are in :doc:`interface`, and how the block
 is built is in :doc:`plan`. Stepping A0 is signed off (sign-off run 12).
 Stepping B0 is a functional ECO of A0 with the same ports and outline, and is
-signed off too (run 15).
+signed off too (run 15). B0's 1.0 GHz grade, for the faster part, is signed
+off at 1.0 ns in B0's outline and pins (run 21).
 
 Outline and neighbours
 ----------------------
@@ -401,12 +402,47 @@ ports keep their budgets and their registers.
 The insertion figures are ``make handoff-a0`` and ``make handoff-b0``'s
 measurements, and the others are sign-off's.
 
+B0's 1.0 GHz grade
+------------------
+
+The faster part clocks the block at 1.0 GHz at SS. Its layout is B0's RTL
+implemented in full at a 1.0 ns clock (runs/07_grade_1ghz.rst), and it drops
+into B0's place unchanged: the same ports, pin places and order (the table
+above), outline, M8/M9 grid and supply pins, which sign-off's frozen check
+holds against B0's final DEF (run 21). Its function is B0's, cycle for cycle:
+the same RTL, the same bench and the same lookup and update latencies.
+
+What differs from B0 is inside the outline: its own cells, placement, clock
+tree and wires, and so its timing views, its clock insertion and its power.
+Use the grade's own views (build/handoff/b0_1ghz/) and SDC, whose clock is
+1.0 ns; the port budgets in ps are B0's (north 450, south 500, west 600), so
+the block keeps what the shorter period leaves.
+
+=============================== ================ ================
+Figure                          B0 (run 15)      Grade (run 21)
+=============================== ================ ================
+Clock period                    1.111 ns         1.0 ns
+Setup slack, func, SS           +73.1 ps         +26.2 ps
+Hold slack, FF                  +13.3 ps         +14.8 ps
+Port register skew, SS          39.6 ps          25.7 ps
+Clock insertion, SS / TT / FF   314.3 / 235.6 /  315.8 / 235.3 /
+                                191.8 ps         190.5 ps
+Power at the workload           81.0 mW          88.7 mW
+Static IR drop                  1.13%            1.28%
+=============================== ================ ================
+
+The power is at 1.0 GHz, with each SRAM at the 4.44 mW of a read every cycle.
+The supply pins are B0's, so the chip's grid meets the grade as it meets B0.
+The grade's insertion figures are ``make handoff-b0_1ghz``'s measurements, and
+the others are sign-off's.
+
 Views and how to rebuild them
 -----------------------------
 
-``make handoff`` writes both steppings' views, A0's into build/handoff/a0/ and
-B0's into build/handoff/b0/, and fails if B0's routed database
-(build/b0/pnr/final.odb) is missing. Each stepping reads its routed database,
+``make handoff`` writes both steppings' views and the grade's, A0's into
+build/handoff/a0/, B0's into build/handoff/b0/ and the grade's into
+build/handoff/b0_1ghz/, and fails if B0's or the grade's routed database
+(build/b0/pnr/final.odb, build/b0_1ghz/pnr/final.odb) is missing. Each stepping reads its routed database,
 DEF and GDS and never rebuilds them. The views are not committed.
 
 ============================== ==================================================
@@ -431,8 +467,9 @@ installation.
 ============================== =====================================================
 Target                         What it does
 ============================== =====================================================
-``make handoff``               both steppings' views and read-back checks
-``make handoff-a0``            A0's views and checks (``handoff-b0`` for B0)
+``make handoff``               the views and read-back checks of A0, B0 and the grade
+``make handoff-a0``            A0's views and checks (``handoff-b0`` for B0,
+                               ``handoff-b0_1ghz`` for the grade)
 ``make handoff-views-a0``      A0's views only (``handoff-views-b0`` for B0)
 ``make handoff-check-a0``      the read-back checks on A0's views (``-b0`` for B0)
 ``make handoff-check-bad``     each read-back check on a broken view, which must fail

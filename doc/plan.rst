@@ -446,4 +446,6 @@ die nearly empty.
   the ports nothing, and the tree met the skew bar with 15 ps to spare.
 
 The grade changes no RTL unless a path report shows that layout can't close
-a path; runs/ records each run with its table.
+a path; runs/ records each run with its table. The outcome is in
+runs/07_grade_1ghz.rst: no RTL change was needed, A0's density stayed, and
+the delay cells cut the hold cells by 16%.

@@ -6,7 +6,9 @@ corner (0.63 V, 100 C) in ps, and hold is at FF for the sign-off runs.
 Placement runs use ideal clocks and estimated wires, so their hold figure is
 only a first look. Overflow is global routing's, in tracks, and DRC counts
 the markers beyond those that stock blocks show. runs/signoff.csv holds the
-figures that sign-off recorded for run 12. Each record is in the file named in
+figures that sign-off recorded for runs 12, 15 and 21. Runs 18 to 21 are the
+1.0 GHz grade of B0, timed at 1.0 ns; their global-route figures are in
+runs/07_grade_1ghz.rst. Each record is in the file named in
 the last column.
 
 .. list-table::
@@ -192,3 +194,43 @@ the last column.
      - 0
      - 30,084
      - :doc:`06_eco_b0`
+   * - 18
+     - edb2d69
+     - grade at 1.0 ns, sign-off without record (GDS)
+     - +48.3
+     - 0
+     - +19.2
+     - 25
+     - 0
+     - 29,962
+     - :doc:`07_grade_1ghz`
+   * - 19
+     - edb2d69
+     - grade, density 0.52, global route
+     - +2.0
+     - 0
+     - +18.0
+     - 6
+     - n/a
+     - 30,237
+     - :doc:`07_grade_1ghz`
+   * - 20
+     - none (trial)
+     - grade, area price 0.6, global placement
+     - -79.5
+     - -876.6
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`07_grade_1ghz`
+   * - 21
+     - f2adff8
+     - grade sign-off (GDS)
+     - +26.2
+     - 0
+     - +14.8
+     - 25
+     - 0
+     - 29,934
+     - :doc:`07_grade_1ghz`

@@ -27,3 +27,17 @@ multicast_table_b0,setup_slack_ns,0.07306
 multicast_table_b0,synth_cells,32501
 multicast_table_b0,timed_endpoints,42228
 multicast_table_b0,wire_length_um,1.18213e+06
+multicast_table_b0_1ghz,bench_lookups_per_cycle,5.593
+multicast_table_b0_1ghz,bench_update_latency_max,14
+multicast_table_b0_1ghz,cell_area_um2,7461.77
+multicast_table_b0_1ghz,core_area_um2,60049.8
+multicast_table_b0_1ghz,die_area_um2,62513.2
+multicast_table_b0_1ghz,excepted_endpoints,0
+multicast_table_b0_1ghz,exceptions,2
+multicast_table_b0_1ghz,hold_slack_ns,0.014766
+multicast_table_b0_1ghz,period_ns,1
+multicast_table_b0_1ghz,power_mw,88.6899
+multicast_table_b0_1ghz,setup_slack_ns,0.0262
+multicast_table_b0_1ghz,synth_cells,32775
+multicast_table_b0_1ghz,timed_endpoints,42228
+multicast_table_b0_1ghz,wire_length_um,1.20116e+06
