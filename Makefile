@@ -62,7 +62,8 @@ ci-flow: pnr-place pnr-check pnr-check-bad pnr-picture handoff-check-bad
 	$(MAKE) check-tree CLOCK_STAGE=cts
 	$(MAKE) check-tree-bad
 
-ci: function ci-flow early b0-function g1-function proof-survivor9 proof-survivor9-bad
+ci: function ci-flow early b0-function g1-function proof-survivor9 proof-survivor9-bad \
+    proof-control104 proof-control104-a0 proof-control104-bad
 
 # Both steppings from the checkout to GDS, B0 by its patch on A0's database, and B0's 1.0 GHz grade by
 # its own full implementation, then each one's sign-off, the proof of B0's layout against B0's RTL, and
