@@ -195,6 +195,33 @@ wider change, the term dropped from all six entries, was left INCONCLUSIVE by
 the checker after 5 minutes (no relation between the registers found), so
 only the drawn mutant is proved. The design and the draw stay as they are.
 
+Control mutant 104
+------------------
+
+The draws' second set, of control logic, lists one more mutant as equivalent
+on A0, B0 and the grade: number 104, ``reset_register.reset`` held at 0 as the
+condition of the engine's reset branch for ``was_taken`` alone, so that the
+register follows ``taken`` (``out_valid & config_out_ready``) through reset.
+``out_valid`` is 0 from the first reset edge, so the two can differ for one
+cycle at most, and in that cycle ``read_step`` is 0, so ``load_low`` and
+``load_high``, the only readers of ``was_taken``, stay 0.
+
+``make proof-control104`` (B0's engine) and ``make proof-control104-a0``
+(A0's) prove it: EQUIVALENT at every output of ``update_engine`` after one
+cycle of ``reset``, the fewest the checker takes (every reset of the engine
+is synchronous and one stage deep, and the original matches itself from one).
+The proof is weaker than survivor 9's in one way: the engine holds
+``config_out_data``, the header registers and ``beat_data`` through reset by
+design and shows them at its ports, so with every unreset register free in
+each design the original fails even against itself; the job therefore pairs
+the unreset registers' power-up values between the two designs
+(``unset_registers: coupled``). The reference's unused x defaults are taken as
+free and the mutant's are tied to 0, which can only make the proof fail, not
+pass. Its bad case, ``make proof-control104-bad``, drops ``read_step``'s
+reset in the same way, and gets NOT-EQUIVALENT at ``config_out_data``. Mutants
+95 and 106 of the same set are set aside by sign-off's own rule (they change
+only an SRAM's idle pins or unused reads), without a proof of ours.
+
 Runs 16 and 17: the release
 ---------------------------
 
