@@ -9,8 +9,8 @@ it: synthesis with ``FUNC_PERIOD_PS=1000``, then A0's layout stages with the
 settings of flow/settings_b0_1ghz.tcl on top of A0's. No RTL was changed for
 the grade, and the floorplan is B0's.
 
-Synthesis at 1.0 ns gave 32,791 cells (32,775 after the scan swap's count),
-against 32,501 for B0 at 900 MHz. Its layout estimate met 1.0 ns by 2 ps, with
+Synthesis at 1.0 ns gave 32,775 standard cells (32,791 instances with the 16
+SRAMs), against 32,501 for B0 at 900 MHz. Its layout estimate met 1.0 ns by 2 ps, with
 the latest path from the engine's ``header_group`` through B0's hold term to
 a switch's ``pointer_mask``, the path class that ran short in run 15.
 
