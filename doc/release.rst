@@ -7,17 +7,32 @@ Release 1.1
 Release 1.1 adds stepping B0's 1.0 GHz grade, for the faster part whose core
 clock runs at 1.0 GHz at SS, to release 1.0's two steppings. The grade is B0's
 RTL implemented in full at a 1.0 ns clock in B0's outline, with B0's ports,
-pins, pin order and supply pins (runs/07_grade_1ghz.rst). @RELEASE@
+pins, pin order and supply pins (runs/07_grade_1ghz.rst). All three are signed
+off from a clean checkout of commit 21bbdf8 by ``make signoff
+SIGNOFF_ARGS=--release``, which rebuilt A0 and B0 to GDS and built the grade
+from its own synthesis, ran each one's sign-off with the release bars, proved
+B0's routed netlist equal to B0's RTL and ran the own checks on all three
+(runs 22, 23 and 24, in 112 minutes). Every own check passed on all three
+routed designs, the record check passed on each (16 of 16 figures within 2% of
+runs/signoff.csv), and ``make handoff`` then wrote and read back the views of
+all three. The DEF and netlist files of A0, B0 and the grade were the same,
+byte for byte, as those of runs 16, 17 and 21, and their GDS files were equal
+to those runs' but for the writer's dates (scripts/gds_compare.py). The
+checkout stood outside the project's folder, so sign-off's lock check had no
+locked copy to compare and was not applicable there; in the project's folder
+``signoff lock`` passes. The commits after 21bbdf8 add the proof of control
+mutant 104 (tools/mutant_proof.*, in CI), scripts/gds_compare.py and
+documents; none changes the RTL, the constraints, the flow or a layout.
 
 ========== ==================================== ================================
 Design     What it is                           Verdict
 ========== ==================================== ================================
-A0         the first stepping, RTL frozen at    @A0@
-           e271ce3
-B0         A0 with the bounded-update rule, by  @B0@
-           ECO on A0's routed database
-B0 1.0 GHz B0's RTL in full at 1.0 ns, dropped  @G1@
-           into B0's place
+A0         the first stepping, RTL frozen at    SIGNOFF PASS, 28 passed, with the
+           e271ce3                              release bars (run 22)
+B0         A0 with the bounded-update rule, by  SIGNOFF PASS, 29 passed, with the
+           ECO on A0's routed database          release bars (run 23)
+B0 1.0 GHz B0's RTL in full at 1.0 ns, dropped  SIGNOFF PASS, 29 passed, with the
+           into B0's place                      release bars (run 24)
 ========== ==================================== ================================
 
 The grade's figures (run 21, the same in the release run): setup +26.2 ps at

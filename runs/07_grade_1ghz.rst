@@ -1,5 +1,5 @@
-Runs 18 to 21: stepping B0 at 1.0 GHz
-=====================================
+Runs 18 to 24: stepping B0 at 1.0 GHz, and release 1.1
+======================================================
 
 The 1.0 GHz grade is B0's RTL as released (A0's sources with
 eco/b0_rtl.patch), implemented in full at a functional period of 1.0 ns in
@@ -153,3 +153,28 @@ grade's views (insertion 315.8, 235.3 and 190.5 ps at SS, TT and FF).
 
 The picture (scripts/layout_picture.py on run 21's final DEF) shows the same
 cloud of logic under the middle of the row as A0's.
+
+Runs 22 to 24: release 1.1
+--------------------------
+
+``make signoff SIGNOFF_ARGS=--release`` from a clean checkout of commit
+21bbdf8 rebuilt A0 and B0 and built the grade, ran the three sign-offs with
+the release bars, proved B0's routed netlist equal to its RTL and ran the own
+checks on all three, in 112 minutes::
+
+  SIGNOFF PASS multicast_table: 28 passed; not applicable: lock, frozen,
+  antenna, rebuilt, levels, faults
+  SIGNOFF PASS multicast_table_b0: 29 passed; not applicable: lock, antenna,
+  rebuilt, levels, faults
+  SIGNOFF PASS multicast_table_b0_1ghz: 29 passed; not applicable: lock,
+  antenna, rebuilt, levels, faults
+
+The record check passed on each (16 of 16 figures within 2% of
+runs/signoff.csv). The DEF and netlist files were the same, byte for byte, as
+those of runs 16 (A0), 17 (B0) and 21 (the grade), so the changes to the SDC
+and the flow since release 1.0 left A0 and B0 as they were; the GDS files
+were equal but for the dates that their writer stamps (scripts/gds_compare.py).
+Every own check passed on all three, with the loop check on each routed
+database: +201.5 ps (A0), +94.5 ps (B0) and +123.1 ps (grade, at 1.0 ns).
+The checkout stood outside the project's folder, where sign-off finds no
+locked copy, so its lock check was not applicable there.

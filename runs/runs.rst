@@ -234,3 +234,33 @@ the last column.
      - 0
      - 29,934
      - :doc:`07_grade_1ghz`
+   * - 22
+     - 21bbdf8
+     - A0 release 1.1 sign-off (GDS)
+     - +134
+     - 0
+     - +13.6
+     - 28
+     - 0
+     - 30,030
+     - :doc:`07_grade_1ghz`
+   * - 23
+     - 21bbdf8
+     - B0 release 1.1 sign-off (GDS)
+     - +73.1
+     - 0
+     - +13.3
+     - n/a
+     - 0
+     - 30,084
+     - :doc:`07_grade_1ghz`
+   * - 24
+     - 21bbdf8
+     - grade release 1.1 sign-off (GDS)
+     - +26.2
+     - 0
+     - +14.8
+     - 25
+     - 0
+     - 29,934
+     - :doc:`07_grade_1ghz`
