@@ -17,6 +17,7 @@ include tools/checks.mk
 include eco/eco.mk
 include tools/eco_layout.mk
 include tools/grade.mk
+include tools/lp.mk
 include tools/mutant_proof.mk
 
 # testbench runs in Verilator, as sign-off builds them

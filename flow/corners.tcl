@@ -30,11 +30,22 @@ set_dont_use $dont_use_cells
 set min_clock_layer M4
 
 # Hold repair, with the cells that settings free for it alone
+# Where the settings give the scan inputs a margin of their own, the other ends are repaired first with the
+# scan inputs left out, and then the scan inputs alone to their smaller margin. A link within one leaf net has
+# no skew beyond its wire, so it keeps its hold at sign-off where paths between leaves and ports lose some.
 proc repair_hold {margin} {
   if {[llength $::hold_extra_cells] > 0} {
     unset_dont_use $::hold_extra_cells
   }
-  repair_timing -hold -hold_margin $margin
+  if {$::hold_margin_scan ne "" && $::hold_margin_scan < $margin} {
+    set scan_inputs [get_pins */SI]
+    set_false_path -hold -to $scan_inputs
+    repair_timing -hold -hold_margin $margin
+    unset_path_exceptions -hold -to $scan_inputs
+    repair_timing -hold -hold_margin $::hold_margin_scan
+  } else {
+    repair_timing -hold -hold_margin $margin
+  }
   if {[llength $::hold_extra_cells] > 0} {
     set_dont_use $::hold_extra_cells
   }

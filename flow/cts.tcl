@@ -241,8 +241,8 @@ set_dont_touch [concat [list [$root getName]] [lmap net $trunk_nets {$net getNam
 # each column's tree below its tap and the branches behind the clock gates, and balances all of them together.
 set_dont_touch [list [$clock_net getName]]
 set_wire_rc -clock -layer M5
-clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L -buf_list {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
-  -max_skew 40 -apply_ndr none
+clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L -buf_list $cts_buffers -max_skew 40 -apply_ndr none \
+  {*}$cts_clustering
 
 # SRAMs back onto their leaf buffers
 # The builder balances the SRAM clock pins with the registers, through buffers of its own on the bank leaf
@@ -294,6 +294,12 @@ foreach leaf $bank_leaf_buffers {
 }
 puts "removed $removed builder buffers from the bank leaf nets"
 set_dont_touch [lmap leaf $bank_leaf_buffers {[[$leaf getFirstOutput] getNet] getName}]
+
+# Scan chains stitched again along the leaves, where the settings ask for it (flow/scan_leaf.tcl)
+if {$scan_order_by_leaf} {
+  source [file join [file dirname [info script]] scan_leaf.tcl]
+  restitch_scan_by_leaf $build_dir/reports/cts.scan_leaf.rpt
+}
 
 # propagated clock and port budgets at the mean arrival
 load_timing 1

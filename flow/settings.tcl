@@ -55,9 +55,20 @@ set scan_strip_width 10.8
 
 # placement
 set place_density   0.62
+# placement: registers drawn together by their clock, to shorten the leaf nets (0: as A0)
+set place_clock_power 0
 
 # hold repair: cells barred above that hold repair alone may use (none here)
 set hold_extra_cells {}
+# hold repair: a smaller margin for the scan inputs, in ps (empty: the stage's margin for every end)
+set hold_margin_scan {}
+
+# clock tree: the builder's cells below the taps, and its sink clusters (empty: the builder's own)
+set cts_buffers    {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set cts_clustering {}
+
+# clock tree: stitch the scan chains again along the tree's leaf nets once it is built (flow/scan_leaf.tcl)
+set scan_order_by_leaf 0
 
 # clock tree: hold the trunk's two drivers in the row on the centre line (A0 lets legalization place them)
 set trunk_drivers_fixed 0

@@ -1,7 +1,9 @@
 #!/usr/bin/env python3
 """Count a layout's standard cells by kind, from its DEF.
 
-usage: cell_mix.py DEF [DEF ...]
+usage: cell_mix.py [--lef LEF ...] DEF [DEF ...]
+
+With --lef (the cells' LEF files), a second line for each DEF gives each kind's area in um2.
 
 Kinds: flops (DFF*, SDF*), clock gates (ICG*), delay cells (HB*), hold buffers (instances named hold*),
 clock tree buffers (instances named clk*, clock_*, bank_clock_*, cts*), other buffers and inverters,
@@ -16,8 +18,23 @@ KINDS = ["cells", "flops", "clock_gates", "logic", "buffers_inverters", "hold_bu
          "clock_buffers", "slvt"]
 
 
-def count(path):
+def read_sizes(lefs):
+    sizes = {}
+    for path in lefs:
+        macro = None
+        with open(path) as handle:
+            for line in handle:
+                words = line.split()
+                if len(words) >= 2 and words[0] == "MACRO":
+                    macro = words[1]
+                elif macro and len(words) >= 4 and words[0] == "SIZE":
+                    sizes[macro] = float(words[1]) * float(words[3])
+    return sizes
+
+
+def count(path, sizes=None):
     counts = collections.Counter()
+    areas = collections.Counter()
     inside = False
     seen = False
     with open(path) as handle:
@@ -35,38 +52,56 @@ def count(path):
             name, master = match.groups()
             if master.startswith(("TAPCELL", "FILLER", "DECAP", "fakeram")):
                 continue
-            counts["cells"] += 1
+            kinds = ["cells"]
             if master.endswith("_SL"):
-                counts["slvt"] += 1
+                kinds.append("slvt")
             if master.startswith(("DFF", "SDF")):
-                counts["flops"] += 1
+                kinds.append("flops")
             elif master.startswith("ICG"):
-                counts["clock_gates"] += 1
+                kinds.append("clock_gates")
             elif master.startswith("HB"):
-                counts["delay_cells"] += 1
+                kinds.append("delay_cells")
             elif master.startswith(("BUF", "INV")):
                 if name.startswith("hold"):
-                    counts["hold_buffers"] += 1
+                    kinds.append("hold_buffers")
                 elif re.match(r"(clkbuf|clkload|clock_|bank_clock_|cts|clk)", name):
-                    counts["clock_buffers"] += 1
+                    kinds.append("clock_buffers")
                 else:
-                    counts["buffers_inverters"] += 1
+                    kinds.append("buffers_inverters")
             else:
-                counts["logic"] += 1
+                kinds.append("logic")
+            for kind in kinds:
+                counts[kind] += 1
+                if sizes is not None:
+                    if master not in sizes:
+                        sys.exit(f"cell_mix: no size for {master}")
+                    areas[kind] += sizes[master]
     if not seen:
         sys.exit(f"cell_mix: {path} has no COMPONENTS section")
     if counts["cells"] == 0:
         sys.exit(f"cell_mix: {path} has no standard cells")
-    return counts
+    return counts, areas
 
 
-def main(paths):
+def main(args):
+    lefs = []
+    paths = []
+    while args:
+        if args[0] == "--lef" and len(args) > 1:
+            lefs.append(args[1])
+            args = args[2:]
+        else:
+            paths.append(args[0])
+            args = args[1:]
     if not paths:
         sys.exit(__doc__)
+    sizes = read_sizes(lefs) if lefs else None
     print("def\t" + "\t".join(KINDS))
     for path in paths:
-        counts = count(path)
+        counts, areas = count(path, sizes)
         print(path + "\t" + "\t".join(str(counts[kind]) for kind in KINDS))
+        if sizes is not None:
+            print("  area_um2\t" + "\t".join(f"{areas[kind]:.1f}" for kind in KINDS))
 
 
 if __name__ == "__main__":
