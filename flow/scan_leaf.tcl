@@ -44,8 +44,9 @@ proc scan_leaf_head {chain} {
   error "scan_in\[$chain\] reaches no flop's SI"
 }
 
-# tail pin of each chain: from the scan_out port back through single-input cells to the pin that a flop's
-# QN net drives
+# tail pin of each chain: from the scan_out port back through single-input cells, as far as a net that
+# carries the chain alone. Repair may have put the port's path behind a buffer that also drives functional
+# loads of the last flop, and that buffer must stay on its flop.
 proc scan_leaf_tail {chain} {
   set bterm [$::scan_leaf_block findBTerm "scan_out\[$chain\]"]
   set net [$bterm getNet]
@@ -53,6 +54,9 @@ proc scan_leaf_tail {chain} {
   for {set step 0} {$step < 20} {incr step} {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} break
+    if {$towards ne "NULL" && ([llength [$net getITerms]] > 2 || [llength [$net getBTerms]] > 0)} {
+      return $towards
+    }
     set inst [$driver getInst]
     if {[scan_leaf_is_flop $inst]} {
       if {$towards eq "NULL"} { error "scan_out\[$chain\] is driven by a flop with no cell between" }
