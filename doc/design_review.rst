@@ -104,7 +104,7 @@ tb/multicast_table_tb.sv), the Murphi model or the flow run that covers it.
      - A0 may freeze with too little loop slack for the B0 gate. At +5 ps in A0, with 25 ps for the gate and its load, B0 lands at -20 ps with the database frozen
      - medium
      - A0's loop is held to a positive slack that covers the gate and its load, and the ECO is tried on A0's routed database before A0 is frozen
-     - Loop slack +139 ps at A0's first sign-off and +170.6 ps in run 12. The ECO on run 12's routed database closed B0's loop at +73.1 ps at sign-off (run 15, runs/06_eco_b0.rst), with the hold term built from each switch's own grant register and 288 of A0's loop cells swapped to SLVT in place
+     - Loop slack +139 ps at the sign-off of run 09 (the layout before the clock trunk) and +170.6 ps in run 12. The ECO on run 12's routed database closed B0's loop at +73.1 ps at sign-off (run 15, runs/06_eco_b0.rst), with the hold term built from each switch's own grant register and 288 of A0's loop cells swapped to SLVT in place
    * - R4
      - An overlong packet is found only at the next start beat, after the command has changed the table
      - medium

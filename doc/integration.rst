@@ -307,11 +307,11 @@ once on A0's hand-off netlist, SPEF and SDC at TT, the worst output path (to
 register's late arrival, and +252.6 ps in the router, which takes its early
 one.
 
-Hold into the block is thin. With ideal drivers and the minimum external
-delay of 0, the worst hold slack of A0 at FF is +4.4 ps (``make
-handoff-check-a0``), on the scan inputs into the first flops of their chains.
-At sign-off, with its drivers, it is +13.6 ps (run 12). So the chip's paths into the block must not be faster than a
-``BUFx2_ASAP7_75t_R`` on the pin with no external delay.
+Hold into the block is thin. With the hand-off views, whose SDCs drive no
+input, the worst hold slack at FF is about +4 ps at every level, against 13
+to 15 ps at sign-off (Parasitics and hold in the views, below). So the chip's
+paths into the block must not be faster than a ``BUFx2_ASAP7_75t_R`` on the
+pin with no external delay.
 
 The Liberty models are written in mode ``func``, one corner a session, without
 driving cells. ``scan_en`` is held constant in them and has no timing arc. The
@@ -319,6 +319,34 @@ shift paths are timed by the SDC of mode ``shift`` on the netlist. Note that
 OpenSTA (openroad) leaves the registers behind clock gates untimed in mode
 ``shift`` (10,353 endpoints in A0), because a gate whose test enable is held
 high passes no clock edge there. Sign-off times them.
+
+Mode ``func`` times the scan paths as well. The constraints of A0, B0 and the
+grade are left as they were signed off, with ``scan_en`` held low, but the
+kit's scan flops (SDFH) check SI against the clock three times: twice under a
+condition on SE, which the constant turns off, and once without a condition,
+which stays. So every scan link (a flop's output into the next flop's SI) and
+every ``scan_in`` port into the first flop of its chain is timed at the core
+clock, the ports with the west budget of 600 ps. No flop takes SI while
+``scan_en`` is low, so this is conservative. The links keep more than 340 ps
+at SS, but the ``scan_in`` paths also carry the hold cells that the first
+flops need at FF, and in A0 and the grade they are the worst setup paths of
+the block:
+
+===== ===================================================== ========= ================ ===
+Level Worst ``scan_in`` path, mode ``func``, SS             Slack     Worst overall    Run
+===== ===================================================== ========= ================ ===
+A0    ``scan_in[8]`` to ``bank[0].bank.pending_high[54]``   +133.8 ps the same         12
+B0    the same                                              +134.3 ps +73.1 ps, the    15
+                                                                      loop's hold term
+Grade ``scan_in[6]`` to ``bank[1].bank.pending_high[32]``   +26.2 ps  the same         21
+===== ===================================================== ========= ================ ===
+
+For integration, ``scan_in`` keeps its budget of 600 ps in mode ``func``. The
+SDCs of that mode and the Liberty models, which are written in it, have setup
+and hold on every ``scan_in`` pin, so the chip's functional timing times the
+path from its scan source to the block at the core clock. The views carry no
+exception for it, and a chip that does not want that path timed in its
+functional mode must set its own.
 
 Reset and credits
 -----------------
@@ -476,6 +504,83 @@ Target                         What it does
 ``make handoff-pin-table``     the pin table above, from A0's pin order
 ``make doc/layout.png``        the picture above, from A0's routed DEF
 ============================== =====================================================
+
+Parasitics and hold in the views
+--------------------------------
+
+Each level's views are timed on one extraction of its routed database, the
+router's own, with the kit's rules (``rcx_patterns.rules``). It keeps no list
+of couplings and counts each one in the net's capacitance to ground. ``make
+handoff`` writes each corner's Liberty model in a session of its own, with
+that corner's libraries alone, and extracts again there. The rules have one
+corner, so the extraction is the same in each session, and the SPEF is
+written once, from the SS session, for all three corners. Sign-off extracts
+the same database in openroad with the same rules, with via resistances of
+its own and every coupling above 0.1 fF kept, also once for all corners.
+
+The read-back times the hand-off netlist, SPEF and SDC of mode ``func`` in
+the router at each corner, and these are the hold margins that integration
+sees with the views:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Views
+     - Parasitics
+     - Hold, read-back, SS / TT / FF
+     - Hold at FF, sign-off
+     - Source
+   * - A0
+     - build/handoff/a0, from build/pnr/final.odb
+     - the router's extraction, one session a corner, SPEF from SS
+     - +26.3 / +13.7 / +4.4 ps
+     - +13.6 ps (run 12)
+     - ``make handoff-a0``
+   * - B0
+     - build/handoff/b0, from build/b0/pnr/final.odb
+     - the router's extraction, one session a corner, SPEF from SS
+     - +26.4 / +13.8 / +4.5 ps
+     - +13.3 ps (run 15)
+     - ``make handoff-b0``
+   * - Grade
+     - build/handoff/b0_1ghz, from build/b0_1ghz/pnr/final.odb
+     - the router's extraction, one session a corner, SPEF from SS
+     - +21.7 / +10.0 / +4.0 ps
+     - +14.8 ps (run 21)
+     - ``make handoff-b0_1ghz``
+
+The read-back figures are those of release 1.1's build, and ``make handoff``
+on the project's build prints the same. The layout session's own figure at
+FF is within 0.1 ps of each.
+
+The read-back sits about 10 ps under sign-off at FF, on the same layout,
+mostly because the hand-off SDCs drive no input. Sign-off drives every input
+from a ``BUFx2_ASAP7_75t_R``, which delays an input's data by about 10 ps at
+FF, while the driver on ``clk`` delays launch and capture alike. The
+extraction moves the figure by 1 to 2 ps, either way. Timed once in openroad
+at FF on each level's routed DEF:
+
+===== ============= ============= ============= ============= ===========
+Level Sign-off SDC, Sign-off SDC  Hand-off SDC, Hand-off SDC, Read-back
+      sign-off      without its   sign-off      hand-off      (router)
+      SPEF          drivers,      SPEF          SPEF
+                    sign-off SPEF
+===== ============= ============= ============= ============= ===========
+A0    +13.6 ps      +3.2 ps       +2.6 ps       +4.3 ps       +4.4 ps
+B0    +13.3 ps      +2.7 ps       +3.1 ps       +4.4 ps       +4.5 ps
+Grade +14.8 ps      +4.6 ps       +5.5 ps       +4.0 ps       +4.0 ps
+===== ============= ============= ============= ============= ===========
+
+The first column reproduces runs 12, 15 and 21. The second and third differ
+by less than 1 ps, through the reference register, which the hand-off SDCs
+choose over all three corners on the router's extraction. With the views
+(fourth column), the worst hold ends are input ports into their first
+registers: ``scan_in[7]`` into ``lane[0].lane.issue_tag[0]``, the first flop
+of its chain, in A0 and B0, and ``lookup_valid[7]`` into
+``lane[7].lane.arrival_valid`` in the grade. The same read-back gives setup
+at SS of +158.1, +59.0 and +45.4 ps, against sign-off's +134, +73.1 and
++26.2 ps.
 
 Read-back checks
 ----------------

@@ -74,9 +74,12 @@ priority as a registered mask, so the order between two lanes is one gate on
 registers. An idle lane that receives lookups in two consecutive cycles is
 the case where a careless prefetch loses a cycle, so the testbench has it.
 
-The loop's worst slack at SS after placement is recorded for both versions in
-runs/ (+52.6 ps for the first version, +116.3 ps restructured, and +139 ps
-restructured at sign-off after routing).
+After placement, the loop's worst slack at SS was +52.6 ps for the first
+version (run 02) and +116.3 ps restructured (run 05), as ``make
+pnr-loop-slack`` reads it (runs/02_issue_loop.rst). After routing, sign-off
+read +139 ps in run 09, on the layout before the clock trunk
+(runs/03_first_signoff.rst), and +170.6 ps in run 12, the layout that A0
+was signed off on (runs/04_clock_trunk.rst).
 
 Units
 -----
@@ -433,12 +436,12 @@ die nearly empty.
 - Placement. The cloud in the middle is the timing-driven placer's answer to
   a crossbar in which every lane reaches every bank and every egress place.
   Run 13 seeded the bank registers at their SRAMs and lost 66 ps of setup
-  and 30 ps of loop slack, so the grade does not seed. Its one placement
-  question is the density target (0.62 in A0): a lower target spreads the
-  cloud towards the ends, with room for hold and repair buffers next to
-  their loads, at the cost of longer crossbar wires. The grade is run at
-  A0's 0.62 and at 0.52 side by side, and the one with the better setup and
-  overflow at global route goes on.
+  and 30 ps of loop slack against run 12 at global route, so the grade does
+  not seed. Its one placement question is the density target (0.62 in A0):
+  a lower target spreads the cloud towards the ends, with room for hold and
+  repair buffers next to their loads, at the cost of longer crossbar wires.
+  The grade is run at A0's 0.62 and at 0.52 side by side, and the one with
+  the better setup and overflow at global route goes on.
 - Vt. Synthesis maps to LVT first, then RVT, as in A0; repair may swap to
   SLVT, whose share the checks hold to 25%.
 - Clock tree. A0's trunk, taps and bank leaf nets stay as they are: the port
@@ -449,3 +452,97 @@ The grade changes no RTL unless a path report shows that layout can't close
 a path; runs/ records each run with its table. The outcome is in
 runs/07_grade_1ghz.rst: no RTL change was needed, A0's density stayed, and
 the delay cells cut the hold cells by 16%.
+
+B0 laid out again for power and area
+------------------------------------
+
+The next mask set of the 900 MHz part may take a new layout of B0's function
+on every layer. The level is ``multicast_table_b0_lp``, built in
+``build/b0_lp`` from B0's RTL as released, in B0's outline with B0's ports,
+pin placement and order, M8/M9 grid and supply pins. Every target of the
+specification at 900 MHz stays as written. Two goals are added in
+``signoff/multicast_table_b0_lp.limits.toml``: at most 7,150 um2 of standard
+cells (B0 has 7,612) and at most 79.5 mW at the workload (B0 draws 80.96).
+
+Where B0's cells and power go
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+By kind, from run 15's sign-off (``scripts/power_groups.py`` on its power
+table, with the 1.5 mW that sign-off adds to each SRAM counted with the
+SRAMs):
+
+=================================== ======= ========= ========
+Group                               Cells   Area um2  Power mW
+=================================== ======= ========= ========
+SRAMs                               16      n/a       65.92
+Clock tree buffers                  734     205.2     4.53
+Clock gates                         160     42.0      0.16
+Registers                           8,531   3,139.2   5.53
+Hold buffers                        8,346   678.0     0.61
+Other buffers and inverters         18,580  1,185.8   2.41
+  of which from placement repair    11,624  803.2     1.65
+Combinational logic                 17,532  2,361.8   1.80
+Standard cells in all               53,883  7,611.9   15.04
+=================================== ======= ========= ========
+
+The registers' power is mostly the clock at their pins, and the clock tree's
+is half its buffers' own (2.13 mW) and half the leaf nets' switching
+(2.40 mW). So the clock takes about 9 mW of the 15 mW of logic.
+
+The hold buffers drive, by ``scripts/hold_sinks.py`` on run 15's DEF, 4,794
+scan inputs, 787 other logic pins, 394 output ports, 310 scan enables, 259
+functional D pins and 26 SRAM inputs. The other buffers and inverters sit,
+by ``scripts/buffer_sources.py`` (each traced back to the cell that drives
+its tree), on the banks' read data into the egress places (4,751 cells,
+285 um2), the pending rows into their SRAMs and forwarding (4,017 cells,
+222 um2), the egress registers to their pins (1,633), ``scan_en`` (491),
+the engine's ``beat_data`` (406) and the rest spread thin. 11,624 of them
+were put in by the timing-driven global placement, in its repair passes at
+overflows of 0.34 and 0.18, while the cells were still heaped in the middle
+of the die: in the first pass of run 15's placement they added 705 um2 at
+once (+12%).
+
+What the layout can avoid
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Delay cells for hold. The grade let hold repair alone use the kit's RVT
+  delay cells and needed 6,998 hold cells (452 um2) where A0 needed 8,326
+  (677 um2). About 220 um2 and 0.1 mW.
+- Scan links within one leaf. The chains are stitched in horizontal bands
+  before the tree exists, so consecutive flops are clocked from different
+  leaf buffers. Stitched again once the tree is built, leaf by leaf, a link
+  sees no skew beyond its wire and no on-chip variation on a clock path of
+  its own. Such a link still reads about 25 ps of hold slack at FF on
+  global-route estimates, below the 30 ps that hold repair keeps there, so
+  the scan inputs get a margin of their own, 20 ps. Sign-off reads the scan
+  links 6 to 9 ps below global route (run 21: its worst link at sign-off
+  was 21.2 ps after repair to 30), so they should keep 11 ps or more, while
+  every other end keeps 30 ps at global route. Most of the 4,794 hold
+  buffers on scan inputs go: about 300 um2 and 0.3 mW.
+- The placer's buffer trees. The trees that the timing-driven global
+  placement built in its heaped state are taken out once the incremental
+  placement has spread the cells, and repair buffers the nets from their
+  final pins. Not keeping them at all was not an option: without their area
+  the placer packs the logic tighter, and the first try of that overflowed
+  global routing on a fifth of the die. Half of the 11,624 cells would be
+  about 400 um2 and 0.8 mW.
+- Clock buffers. The builder is given only BUFx12f and BUFx16f (LVT) below
+  the taps, so each leaf buffer, with 16 registers on average, is a BUFx12f.
+  Smaller cells at the leaves cut the buffers' own power; they spread the
+  arrivals a little, which costs hold cells. About 0.5 to 1 mW.
+- Broadcast and crossbar nets. Each bank's read data bit has eight loads in
+  one egress place, 0 to 400 um away, and each pending-row bit goes to its
+  SRAM's pin edge, to the forwarding mux and into the read-back chain. Their
+  buffering follows from those distances, which the outline and pins fix.
+  Register copies near the banks would change the RTL and add flops at 0.37
+  um2 each, more than the buffers that they would replace, so the plan keeps
+  the registers and buffers these nets from the final placement (above).
+- Sizing. Setup had 73 ps (B0) to 134 ps (A0) of slack at sign-off. Repair
+  keeps the 33 ps of setup and 8 ps of hold uncertainty of the SDC; only the
+  layout's own margins move.
+
+Together that is about 900 um2 and 1.5 to 2 mW, against the 462 um2 and
+1.46 mW that the goals ask for, so the area goal should hold with about
+400 um2 in hand and the power goal is the tight one. Each fix is judged at
+global route against the level's first layout with A0's settings and
+delay cells, with a table in ``runs/08_b0_power_area.rst``.

@@ -67,7 +67,8 @@ proc load_timing {{tree_built 1}} {
   set_layer_rc -layer M9 -resistance $::resistance_m9
 }
 
-# The stage stops on an unconstrained endpoint or a supply pin off its net. Scan inputs are timed in mode shift only.
+# The stage stops on an unconstrained endpoint or a supply pin off its net. Scan inputs are left out of the
+# check, since the router's timer may list them unconstrained; sign-off times them in both modes.
 proc check_stage {} {
   sta::redirect_string_begin
   check_setup -verbose -unconstrained_endpoints -no_clock -loops

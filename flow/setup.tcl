@@ -38,7 +38,7 @@ proc load_timing {} {
 
 # The stage stops on an unconstrained endpoint, an illegal macro or a supply pin off its net.
 proc check_stage {{grid_check 1}} {
-  # Scan inputs are timed in mode shift only, so they are left out here.
+  # Scan inputs are left out, since the router's timer may list them unconstrained; sign-off times them.
   sta::redirect_string_begin
   check_setup -verbose -unconstrained_endpoints -no_clock -loops
   set findings [sta::redirect_string_end]

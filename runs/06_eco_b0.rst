@@ -123,8 +123,8 @@ every loop register's worst path now starts at the hold term's registers::
 
 The patch takes 208 ps of that path, from the header register's output to
 the gated request. So B0 closes the loop within the 1% budget with 73 ps to
-spare, and A0's loop margin (+139 ps at its first sign-off, +171 ps in run
-12) was what let it.
+spare, and A0's loop margin (+139 ps at the sign-off of run 09, the layout
+before the clock trunk, and +171 ps in run 12) was what let it.
 
 =============================== =========================================
 ECO figure (sign-off's frozen)  B0

@@ -38,10 +38,13 @@ if {$tree_built} {
 
 # Scan enable
 if {$sdc_mode eq "func"} {
-    # Functional mode holds scan_en low, which leaves the scan paths untimed at the core clock.
+    # Functional mode holds scan_en low. The kit's scan flops have an SI setup and hold check without a
+    # condition beside the two that the constant turns off, so the scan links and scan_in stay timed at the
+    # core clock, which is pessimistic.
     set_case_analysis 0 [get_ports scan_en]
 } else {
-    # Shift mode holds scan_en high, so only the chains are timed, at 100 MHz.
+    # Shift mode holds scan_en high and times the chains at 100 MHz. The D pins keep their unconditioned check
+    # too, so the functional paths are timed at that period as well.
     set_case_analysis 1 [get_ports scan_en]
 }
 
