@@ -63,30 +63,63 @@ ci-flow: pnr-place pnr-check pnr-check-bad pnr-picture handoff-check-bad
 	$(MAKE) check-tree CLOCK_STAGE=cts
 	$(MAKE) check-tree-bad
 
-ci: function ci-flow early b0-function g1-function proof-survivor9 proof-survivor9-bad \
+ci: function ci-flow early b0-function g1-function lp-function proof-survivor9 proof-survivor9-bad \
     proof-control104 proof-control104-a0 proof-control104-bad
 
-# Both steppings from the checkout to GDS, B0 by its patch on A0's database, and B0's 1.0 GHz grade by
-# its own full implementation, then each one's sign-off, the proof of B0's layout against B0's RTL, and
-# the own checks on all three.
+# Both steppings from the checkout to GDS, B0 by its patch on A0's database, B0's 1.0 GHz grade and B0 laid
+# out again for power and area by their own full implementations, then each one's sign-off, the proofs of
+# B0's and the new layout's routed netlists against B0's RTL, and the own checks on all four.
 B0_CHECKS = PNR_DIR=$(B0_PNR_DIR) SCAN_NETLIST=$(B0_PNR_DIR)/final.v VT_LAYOUT=$(B0_PNR_DIR)/final.def \
     CLOCK_STAGE=final CLOCK_PLACED_DEF=$(PNR_DIR)/place.def LOOP_STAGE=final CHECKS_DIR=$(B0_DIR)/checks \
     CHECK_RTL_LIST=$(B0_RTL_LIST)
 
-# SIGNOFF_ARGS=--release runs all three with the release bars.
+# SIGNOFF_ARGS=--release runs all four with the release bars.
 SIGNOFF_ARGS ?=
+SIGNOFF_LOGS := $(BUILD)/signoff_logs
 
-signoff: pnr-layout $(PNR_DIR)/place.v b0-synth b0-layout g1-design g1-layout
+# Sign-off runs in two lanes side by side, A0 then B0, and the grade then the new layout, each level's
+# verdict and checks in a log of its own; the logs are printed in that order once both lanes end.
+signoff: pnr-layout $(PNR_DIR)/place.v b0-synth b0-layout g1-design g1-layout lp-layout
+	@mkdir -p $(SIGNOFF_LOGS); rm -f $(SIGNOFF_LOGS)/*.log $(SIGNOFF_LOGS)/*.status
+	@{ $(MAKE) --no-print-directory signoff-a0 > $(SIGNOFF_LOGS)/a0.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/a0.status; \
+	   $(MAKE) --no-print-directory signoff-b0 > $(SIGNOFF_LOGS)/b0.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/b0.status; } & \
+	 { $(MAKE) --no-print-directory signoff-g1 > $(SIGNOFF_LOGS)/g1.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/g1.status; \
+	   $(MAKE) --no-print-directory signoff-lp > $(SIGNOFF_LOGS)/lp.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/lp.status; } & \
+	 wait; status=0; \
+	 for level in a0 b0 g1 lp; do \
+	   cat $(SIGNOFF_LOGS)/$$level.log; \
+	   [ "$$(cat $(SIGNOFF_LOGS)/$$level.status 2>/dev/null)" = 0 ] || { echo "signoff-$$level: FAIL"; status=1; }; \
+	 done; exit $$status
+
+.PHONY: signoff-a0 signoff-b0 signoff-g1 signoff-lp
+
+signoff-a0:
 	@status=0; \
 	signoff run signoff/multicast_table.toml $(SIGNOFF_ARGS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/multicast_table || status=1; \
 	$(MAKE) checks SCAN_NETLIST=$(PNR_DIR)/final.v VT_LAYOUT=$(PNR_DIR)/final.def CLOCK_STAGE=final LOOP_STAGE=final \
 	    || status=1; \
+	exit $$status
+
+signoff-b0:
+	@status=0; \
 	signoff run signoff/multicast_table_b0.toml $(SIGNOFF_ARGS) -j $(SIGNOFF_JOBS) --out $(B0_DIR)/signoff/multicast_table_b0 || status=1; \
 	$(MAKE) b0-equiv-layout || status=1; \
 	$(MAKE) checks $(B0_CHECKS) || status=1; \
+	exit $$status
+
+signoff-g1:
+	@status=0; \
 	signoff run signoff/multicast_table_b0_1ghz.toml $(SIGNOFF_ARGS) -j $(SIGNOFF_JOBS) \
 	    --out $(G1_DIR)/signoff/multicast_table_b0_1ghz || status=1; \
 	$(MAKE) g1-checks || status=1; \
+	exit $$status
+
+signoff-lp:
+	@status=0; \
+	signoff run signoff/multicast_table_b0_lp.toml $(SIGNOFF_ARGS) -j $(SIGNOFF_JOBS) \
+	    --out $(LP_DIR)/signoff/multicast_table_b0_lp || status=1; \
+	$(MAKE) lp-equiv-layout || status=1; \
+	$(MAKE) lp-checks || status=1; \
 	exit $$status
 
 # the documents' pictures, drawn by flow/picture.tcl
