@@ -29,16 +29,40 @@ set_dont_use $dont_use_cells
 # clock routing
 set min_clock_layer M4
 
+# Scan inputs fed from a flop on the same leaf net, through buffers and delay cells at most
+proc scan_inputs_within_leaf {} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm SI] getNet]
+    for {set step 0} {$step < 20 && $net ne "NULL"} {incr step} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} break
+      set source [$driver getInst]
+      if {[string match SDFH* [[$source getMaster] getName]]} {
+        if {[[$source findITerm CLK] getNet] eq [[$inst findITerm CLK] getNet]} {
+          lappend pins "[$inst getName]/SI"
+        }
+        break
+      }
+      if {![regexp {^(BUF|HB)} [[$source getMaster] getName]]} break
+      set net [[$source findITerm A] getNet]
+    }
+  }
+  return $pins
+}
+
 # Hold repair, with the cells that settings free for it alone
-# Where the settings give the scan inputs a margin of their own, the other ends are repaired first with the
-# scan inputs left out, and then the scan inputs alone to their smaller margin. A link within one leaf net has
-# no skew beyond its wire, so it keeps its hold at sign-off where paths between leaves and ports lose some.
+# Where the settings give scan links within one leaf net a margin of their own, the other ends are repaired
+# first with those links left out, and then the links alone to their smaller margin. Such a link has no skew
+# beyond its wire, so it keeps its hold at sign-off where paths between leaves and ports lose some.
 proc repair_hold {margin} {
   if {[llength $::hold_extra_cells] > 0} {
     unset_dont_use $::hold_extra_cells
   }
   if {$::hold_margin_scan ne "" && $::hold_margin_scan < $margin} {
-    set scan_inputs [get_pins */SI]
+    set scan_inputs [get_pins [scan_inputs_within_leaf]]
+    puts "hold repair: [llength $scan_inputs] scan inputs within one leaf net at $::hold_margin_scan ps"
     set_false_path -hold -to $scan_inputs
     repair_timing -hold -hold_margin $margin
     unset_path_exceptions -hold -to $scan_inputs

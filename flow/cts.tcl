@@ -110,7 +110,7 @@ foreach bank [lsort -integer [dict keys $sram_by_bank]] {
   }
   set x [microns [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]]
   set y [microns [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]]
-  set leaf [new_inst [insert_buffer -buffer_cell BUFx24_ASAP7_75t_L -load_pins [get_pins [dict keys $loads]] \
+  set leaf [new_inst [insert_buffer -buffer_cell $bank_leaf_buffer -load_pins [get_pins [dict keys $loads]] \
     -load_pins_on_diff_nets -location [list $x $y] -buffer_name bank_clock_$bank -net_name bank_clock_$bank]]
   lappend bank_leaf_buffers $leaf
   dict set leaf_loads [$leaf getName] [dict keys $loads]
@@ -241,7 +241,7 @@ set_dont_touch [concat [list [$root getName]] [lmap net $trunk_nets {$net getNam
 # each column's tree below its tap and the branches behind the clock gates, and balances all of them together.
 set_dont_touch [list [$clock_net getName]]
 set_wire_rc -clock -layer M5
-clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L -buf_list $cts_buffers -max_skew 40 -apply_ndr none \
+clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers -max_skew $cts_max_skew -apply_ndr none \
   {*}$cts_clustering
 
 # SRAMs back onto their leaf buffers

@@ -5,8 +5,8 @@ source [file join [file dirname [info script]] setup.tcl]
 read_db $build_dir/scan_swap.odb
 load_timing
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
-if {$place_clock_power} {
-  set_signoff_parts -clock_power 1
+if {[llength $opt_config] > 0} {
+  set_opt_config {*}$opt_config
 }
 
 global_placement -timing_driven -routability_driven -density $place_density

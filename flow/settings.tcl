@@ -55,17 +55,22 @@ set scan_strip_width 10.8
 
 # placement
 set place_density   0.62
-# placement: registers drawn together by their clock, to shorten the leaf nets (0: as A0)
-set place_clock_power 0
+# placement and repair: settings that steer sizing and buffering, stored in the design (empty: as A0)
+set opt_config {}
 
 # hold repair: cells barred above that hold repair alone may use (none here)
 set hold_extra_cells {}
-# hold repair: a smaller margin for the scan inputs, in ps (empty: the stage's margin for every end)
+# hold repair: a smaller margin for scan links within one leaf net, in ps (empty: the stage's margin for every end)
 set hold_margin_scan {}
 
-# clock tree: the builder's cells below the taps, and its sink clusters (empty: the builder's own)
+# clock tree: the builder's cells below the taps and at the root of each branch behind a clock gate, and its
+# sink clusters (empty: the builder's own)
+set cts_root_buffer BUFx16f_ASAP7_75t_L
+# clock tree: the buffer of each bank leaf net, which drives the SRAM and its two write data gates
+set bank_leaf_buffer BUFx24_ASAP7_75t_L
 set cts_buffers    {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set cts_clustering {}
+set cts_max_skew   40
 
 # clock tree: stitch the scan chains again along the tree's leaf nets once it is built (flow/scan_leaf.tcl)
 set scan_order_by_leaf 0
