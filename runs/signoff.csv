@@ -41,3 +41,17 @@ multicast_table_b0_1ghz,setup_slack_ns,0.0262
 multicast_table_b0_1ghz,synth_cells,32775
 multicast_table_b0_1ghz,timed_endpoints,42228
 multicast_table_b0_1ghz,wire_length_um,1.20116e+06
+multicast_table_b0_lp,bench_lookups_per_cycle,5.593
+multicast_table_b0_lp,bench_update_latency_max,14
+multicast_table_b0_lp,cell_area_um2,6940.62
+multicast_table_b0_lp,core_area_um2,60049.8
+multicast_table_b0_lp,die_area_um2,62513.2
+multicast_table_b0_lp,excepted_endpoints,0
+multicast_table_b0_lp,exceptions,2
+multicast_table_b0_lp,hold_slack_ns,0.020436
+multicast_table_b0_lp,period_ns,1.111
+multicast_table_b0_lp,power_mw,79.3146
+multicast_table_b0_lp,setup_slack_ns,0.08445
+multicast_table_b0_lp,synth_cells,32501
+multicast_table_b0_lp,timed_endpoints,42228
+multicast_table_b0_lp,wire_length_um,1.1758e+06
