@@ -14,7 +14,9 @@ The ports, packets and cycle timing are in :doc:`interface`, and how the block
 is built is in :doc:`plan`. Stepping A0 is signed off (sign-off run 12).
 Stepping B0 is a functional ECO of A0 with the same ports and outline, and is
 signed off too (run 15). B0's 1.0 GHz grade, for the faster part, is signed
-off at 1.0 ns in B0's outline and pins (run 21).
+off at 1.0 ns in B0's outline and pins (run 21), and a new layout of B0's
+function for lower power and area is signed off at 900 MHz in the same
+outline and pins (run 40).
 
 Outline and neighbours
 ----------------------
@@ -308,8 +310,9 @@ register's late arrival, and +252.6 ps in the router, which takes its early
 one.
 
 Hold into the block is thin. With the hand-off views, whose SDCs drive no
-input, the worst hold slack at FF is about +4 ps at every level, against 13
-to 15 ps at sign-off (Parasitics and hold in the views, below). So the chip's
+input, the worst hold slack at FF is about +4 ps in A0, B0 and the grade,
+against 13 to 15 ps at sign-off, and +13.0 ps in the new layout of B0, against
+20.4 ps (Parasitics and hold in the views, below). So the chip's
 paths into the block must not be faster than a ``BUFx2_ASAP7_75t_R`` on the
 pin with no external delay.
 
@@ -464,6 +467,39 @@ The supply pins are B0's, so the chip's grid meets the grade as it meets B0.
 The grade's insertion figures are ``make handoff-b0_1ghz``'s measurements, and
 the others are sign-off's.
 
+B0 laid out again for power and area
+------------------------------------
+
+The level ``multicast_table_b0_lp`` is B0's RTL implemented again in full at
+900 MHz, for a mask set that may take a new layout on every layer
+(runs/08_b0_power_area.rst). It drops into B0's place unchanged: the same
+ports, pin places and order, outline, M8/M9 grid and supply pins, which
+sign-off's frozen check holds against B0's final DEF (run 40). Its function
+and timing budgets are B0's, cycle for cycle, with B0's SDC at 1.111 ns.
+
+What differs from B0 is inside the outline: fewer and smaller cells, its own
+clock tree with smaller buffers, scan chains stitched in another order, and
+so its views, its insertion and its power. The scan ports keep their pins,
+but each chain's flops and length are the layout's own
+(build/b0_lp/pnr/reports/cts.scan_leaf.rpt), so a chip-level scan pattern
+set must be generated from this level's netlist, not B0's.
+
+=============================== ================ ================
+Figure                          B0 (run 15)      New (run 40)
+=============================== ================ ================
+Setup slack, func, SS           +73.1 ps         +84.5 ps
+Hold slack, FF                  +13.3 ps         +20.4 ps
+Port register skew, SS          39.6 ps          44.0 ps
+Clock insertion, SS / TT / FF   314.3 / 235.6 /  316.2 / 233.7 /
+                                191.8 ps         187.7 ps
+Power at the workload           81.0 mW          79.3 mW
+Static IR drop                  1.13%            1.01%
+Standard cell area              7,611.9 um2      6,940.6 um2
+=============================== ================ ================
+
+The new level's insertion figures are ``make handoff-b0_lp``'s measurements,
+and the others are sign-off's.
+
 Views and how to rebuild them
 -----------------------------
 
@@ -549,9 +585,16 @@ sees with the views:
      - +21.7 / +10.0 / +4.0 ps
      - +14.8 ps (run 21)
      - ``make handoff-b0_1ghz``
+   * - New layout of B0
+     - build/handoff/b0_lp, from build/b0_lp/pnr/final.odb
+     - the router's extraction, one session a corner, SPEF from SS
+     - +39.5 / +27.5 / +13.0 ps
+     - +20.4 ps (run 40)
+     - ``make handoff-b0_lp``
 
-The read-back figures are those of release 1.1's build, and ``make handoff``
-on the project's build prints the same. The layout session's own figure at
+A0's, B0's and the grade's read-back figures are those of release 1.1's
+build, and ``make handoff`` on the project's build prints the same; the new
+layout's are ``make handoff-b0_lp``'s on run 40's layout. The layout session's own figure at
 FF is within 0.1 ps of each.
 
 The read-back sits about 10 ps under sign-off at FF, on the same layout,

@@ -546,3 +546,13 @@ Together that is about 900 um2 and 1.5 to 2 mW, against the 462 um2 and
 400 um2 in hand and the power goal is the tight one. Each fix is judged at
 global route against the level's first layout with A0's settings and
 delay cells, with a table in ``runs/08_b0_power_area.rst``.
+
+The outcome is in runs/08_b0_power_area.rst. The delay cells and the scan
+restitch did what was planned (hold cells 8,346 to 1,746, of which 269 on
+scan inputs), and the smaller tree cells saved 0.94 mW. The placer's trees
+did not come out: the later repair put nearly all of them back, so the
+buffers and inverters stayed at about 18,000 and the area saved was 671 um2,
+not 900. Setup slack given back for area and power (``-spend_slack``) made
+up part of that. Run 40 signed off at 6,940.6 um2 and 79.31 mW, so the power
+goal holds by 0.19 mW only. No RTL and no floorplan were changed, so no
+review rows were needed.

@@ -6,9 +6,12 @@ corner (0.63 V, 100 C) in ps, and hold is at FF for the sign-off runs.
 Placement runs use ideal clocks and estimated wires, so their hold figure is
 only a first look. Overflow is global routing's, in tracks, and DRC counts
 the markers beyond those that stock blocks show. runs/signoff.csv holds the
-figures that sign-off recorded for runs 12, 15 and 21. Runs 18 to 21 are the
+figures that sign-off recorded for runs 12, 15, 21 and 40. Runs 18 to 21 are the
 1.0 GHz grade of B0, timed at 1.0 ns; their global-route figures are in
-runs/07_grade_1ghz.rst. Each record is in the file named in
+runs/07_grade_1ghz.rst. Runs 25 to 40 are the new layout of B0 for power and
+area; the rows here are the runs that decided something, flow figures for the
+trials (setup at SS and hold at FF on global route or on the routed
+database), and every trial is in runs/08_b0_power_area.rst. Each record is in the file named in
 the last column.
 
 .. list-table::
@@ -264,3 +267,93 @@ the last column.
      - 0
      - 29,934
      - :doc:`07_grade_1ghz`
+   * - 25
+     - trial
+     - global route (new layout, A0's settings)
+     - +123.6
+     - 0
+     - +26.8
+     - 58
+     - n/a
+     - 7,360 in cells
+     - :doc:`08_b0_power_area`
+   * - 26
+     - trial
+     - global route
+     - -4.2
+     - -4.2
+     - +19.2
+     - 2,772
+     - n/a
+     - 7,071 in cells
+     - :doc:`08_b0_power_area`
+   * - 28
+     - trial
+     - global route
+     - +102.0
+     - 0
+     - +20.1
+     - 77
+     - n/a
+     - 6,968 in cells
+     - :doc:`08_b0_power_area`
+   * - 29a
+     - trial
+     - global route
+     - +71.6
+     - 0
+     - +14.1
+     - 125
+     - n/a
+     - 7,006 in cells
+     - :doc:`08_b0_power_area`
+   * - 31a
+     - trial
+     - global route
+     - +28.2
+     - 0
+     - +19.8
+     - 22
+     - n/a
+     - 6,942 in cells
+     - :doc:`08_b0_power_area`
+   * - 34a
+     - trial
+     - routed, power only
+     - +56.8
+     - 0
+     - +7.7
+     - n/a
+     - n/a
+     - 6,856 in cells
+     - :doc:`08_b0_power_area`
+   * - 37b
+     - trial
+     - routed, power only
+     - +44.5
+     - 0
+     - +14.6
+     - n/a
+     - n/a
+     - 6,950 in cells
+     - :doc:`08_b0_power_area`
+   * - 39
+     - trial
+     - routed, power only
+     - +68.1
+     - 0
+     - +20.7
+     - n/a
+     - n/a
+     - 6,941 in cells
+     - :doc:`08_b0_power_area`
+   * - 40
+     - b64a178
+     - new layout sign-off (GDS)
+     - +84.5
+     - 0
+     - +20.4
+     - 44
+     - 0
+     - 6,941 in cells
+     - :doc:`08_b0_power_area`
