@@ -7,7 +7,9 @@ out in full in ``build/b0_lp`` with B0's outline, pins and SRAM row (doc/plan.rs
 B0 laid out again for power and area). ``make lp-layout`` builds it, with the
 settings of ``flow/settings_b0_lp.tcl`` on top of A0's. Its goals are at most
 7,150 um2 of standard cells and 79.5 mW at the workload, against B0's 7,612
-um2 and 80.96 mW (run 15).
+um2 and 80.96 mW (run 15). The plan's section for this level was written
+after the first trials at global route (runs 25 to 31) and before the first
+routed layout; its figures for B0 come from run 15.
 
 Trials at global route
 ----------------------
