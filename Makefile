@@ -122,6 +122,25 @@ signoff-lp:
 	$(MAKE) lp-checks || status=1; \
 	exit $$status
 
+# Digests of the four routed layouts' DEF and netlist files as released: release-digests writes
+# runs/release.sha256 from a release run's build folder, and release-check compares a rebuild with it.
+RELEASE_FILES = $(foreach dir,$(PNR_DIR) $(B0_PNR_DIR) $(G1_PNR_DIR) $(LP_PNR_DIR),$(dir)/final.def $(dir)/final.v)
+
+.PHONY: release-digests release-check release-check-bad
+release-digests:
+	@for file in $(RELEASE_FILES); do test -f $$file || { echo "release-digests: $$file is missing"; exit 1; }; done
+	{ echo "# sha256 of the routed DEF and netlist files, written by make release-digests"; \
+	  sha256sum $(RELEASE_FILES); } > runs/release.sha256
+
+release-check:
+	grep -v '^#' runs/release.sha256 | sha256sum -c -
+
+# the same comparison with the first file's digest replaced by zeros must fail
+release-check-bad:
+	@if grep -v '^#' runs/release.sha256 | awk 'BEGIN { OFS = "  " } NR == 1 { $$1 = sprintf("%064d", 0) } 1' \
+	    | sha256sum -c -; then echo "release-check-bad: a wrong digest passed"; exit 1; \
+	 else echo "release-check-bad: the wrong digest failed, as it should"; fi
+
 # the documents' pictures, drawn by flow/picture.tcl
 doc/layout_placed.png: pnr-picture
 	cp $(PNR_DIR)/place.png $@
