@@ -594,7 +594,9 @@ sees with the views:
 
 A0's, B0's and the grade's read-back figures are those of release 1.1's
 build, and ``make handoff`` on the project's build prints the same; the new
-layout's are ``make handoff-b0_lp``'s on run 40's layout. The layout session's own figure at
+layout's are ``make handoff-b0_lp``'s on run 40's layout. ``make handoff`` in
+release 1.2's checkout (commit 66dfc6f, after runs 41 to 44) printed the same
+figures for all four. The layout session's own figure at
 FF is within 0.1 ps of each.
 
 The read-back sits about 10 ps under sign-off at FF, on the same layout,

@@ -1,6 +1,114 @@
 Releases
 ========
 
+Release 1.2
+-----------
+
+Release 1.2 adds the new layout of stepping B0 for power and area (level
+``multicast_table_b0_lp``) to release 1.1's three designs. It is B0's RTL as
+released, implemented again in full at 900 MHz in B0's outline, with B0's
+ports, pins, pin order, M8/M9 grid and supply pins, its scan chains
+restitched along the clock tree's leaves, smaller clock tree cells and setup
+slack given back for area and power (doc/plan.rst,
+runs/08_b0_power_area.rst). No RTL, constraint or floorplan of A0, B0 or the
+grade was changed.
+
+All four were signed off from a clean checkout of commit 66dfc6f by ``make
+signoff SIGNOFF_ARGS=--release``, which rebuilt A0 to GDS, B0 by its patch
+on A0's database and the grade and the new layout by their own synthesis and
+layout, ran the four sign-offs with the release bars in two lanes, proved
+B0's and the new layout's routed netlists equal to B0's RTL (EQUIVALENT,
+with the scan enable low) and ran the own checks on all four routed designs
+(runs 41 to 44, in 147 minutes, with CI and ``make handoff`` running beside
+it for part of the time). The checkout stood beside the locked copy, so
+sign-off's lock check ran and passed on each level. Every own check passed
+on all four, and ``make handoff`` then wrote and read back the views of all
+four (``handoff-check`` PASS for a0, b0, b0_1ghz and b0_lp).
+
+========== ==================================== ================================
+Design     What it is                           Verdict
+========== ==================================== ================================
+A0         the first stepping, RTL frozen at    SIGNOFF PASS, 29 passed, with the
+           e271ce3                              release bars (run 41)
+B0         A0 with the bounded-update rule, by  SIGNOFF PASS, 30 passed, with the
+           ECO on A0's routed database          release bars (run 42)
+B0 1.0 GHz B0's RTL in full at 1.0 ns, dropped  SIGNOFF PASS, 30 passed, with the
+           into B0's place                      release bars (run 43)
+B0, new    B0's RTL in full at 900 MHz for      SIGNOFF PASS, 30 passed, with the
+layout     power and area, dropped into B0's    release bars (run 44)
+           place
+========== ==================================== ================================
+
+The counts are one higher than in release 1.1 because the lock check, not
+applicable in that release's checkout, ran here. The record check passed on
+each level (16 of 16 figures), and the 14 figures of each level in
+runs/signoff.csv (runs 12, 15, 21 and 40) came out the same to the last
+digit.
+
+The DEF and netlist files of A0, B0 and the grade were the same, byte for
+byte, as those that a clean checkout of release 1.1's commit 21bbdf8 built on
+the same machine the same day (the files of runs 22 to 24 themselves were
+not kept), and their GDS files were equal but for the writer's dates
+(scripts/gds_compare.py). The new layout's files of run 40 were not kept
+either; its release run gave the same 16 recorded figures. From this release
+on, ``runs/release.sha256`` holds the sha256 of the four layouts' DEF and
+netlist files as built by run 41 to 44's checkout (``make release-digests``),
+and ``make release-check`` compares a rebuild with them; ``make
+release-check-bad`` shows a wrong digest failing.
+
+The new layout's figures (run 40, the same in run 44), against B0's (run 15):
+
+========================================= ============= =============
+Figure                                    B0            New layout
+========================================= ============= =============
+Setup slack, func, SS                     +73.1 ps      +84.5 ps
+Issue loop slack, SS, sign-off            +73.1 ps      +84.5 ps
+Issue loop slack, own check (final)       +94.5 ps      +96.8 ps
+Hold slack, FF                            +13.3 ps      +20.4 ps
+Power at the workload (goal 79.5)         80.96 mW      79.31 mW
+Standard cell area (goal 7,150)           7,611.9 um2   6,940.6 um2
+Placed cells                              53,883        46,527
+Hold cells                                8,346         1,746
+Hold cells on scan inputs                 4,794         269
+Static IR drop                            1.13%         1.01%
+SLVT share                                1.5%          0.4%
+========================================= ============= =============
+
+Power by group in the new layout (``scripts/power_groups.py``, run 40): SRAMs
+65.83 mW, clock tree 3.60, registers 5.58, clock gates 0.16, hold cells
+0.20, other buffers and inverters 2.23, combinational logic 1.72; B0's are
+65.92, 4.53, 5.53, 0.16, 0.61, 2.41 and 1.80. Cells by kind and the hold
+cells' loads are in runs/08_b0_power_area.rst.
+
+What stays open in 1.2
+~~~~~~~~~~~~~~~~~~~~~~
+
+No limit of the specification is missed, no check is waived, and
+signoff/pending and tb/pending list nothing. Release 1.1's points stand for
+A0, B0 and the grade. For the new layout:
+
+* The power goal holds by 0.19 mW (79.31 against 79.5), and 65.8 mW of the
+  total is the SRAMs', which rest on their typical-only view and are an
+  estimate.
+* The broadcast and crossbar nets were not given planned buffer trees along
+  the SRAM row, nor register copies near the banks. The trials that took the
+  placer's repair out (runs 26, 27b and 31) had the later repair put nearly
+  all of it back, so about 18,000 buffers and inverters remain, 12,152 of
+  them from the placer's repair. An explicit tree built from the data flow
+  was not tried.
+* The logic still sits under the middle of the SRAM row, as in A0, B0 and
+  the grade.
+* Clock skew at SS is 91 ps against B0's 72 ps, with the smaller tree cells;
+  every port register stays within 55 ps of the mean (worst 44.0 ps).
+* The worst hold at FF (+20.4 ps) is a scan link; the hand-off read-back on
+  the layout's own extraction reads +13.0 ps at FF (doc/integration.rst).
+* The restitched chains are checked by the scan shift through all 16 chains
+  and by the equivalence of the routed netlist with the RTL; the restitch
+  itself has no check of its own beyond its link count.
+* B0's open points carry over, since the function is B0's: the aged update
+  counted as a bank conflict, and the 16-cycle update bound measured on
+  full-rate packets. Mutants 95 and 106 stay set aside by sign-off's rule.
+
 Release 1.1
 -----------
 

@@ -214,3 +214,38 @@ views (insertion 316.2, 233.7 and 187.7 ps at SS, TT and FF; read-back hold
 The picture (scripts/layout_picture.py on run 40's final DEF) shows the logic
 under the middle of the row as in A0, B0 and the grade: the placement was not
 a lever here.
+
+Runs 41 to 44: release 1.2
+--------------------------
+
+``make signoff SIGNOFF_ARGS=--release`` from a clean checkout of commit
+66dfc6f rebuilt A0 and B0, built the grade and the new layout, ran the four
+sign-offs with the release bars in two lanes, proved B0's and the new
+layout's routed netlists equal to B0's RTL and ran the own checks on all
+four, in 147 minutes (with CI and ``make handoff`` beside it for part of the
+time)::
+
+  SIGNOFF PASS multicast_table: 29 passed; not applicable: frozen, antenna,
+  rebuilt, levels, faults
+  SIGNOFF PASS multicast_table_b0: 30 passed; not applicable: antenna,
+  rebuilt, levels, faults
+  SIGNOFF PASS multicast_table_b0_1ghz: 30 passed; not applicable: antenna,
+  rebuilt, levels, faults
+  SIGNOFF PASS multicast_table_b0_lp: 30 passed; not applicable: antenna,
+  rebuilt, levels, faults
+
+The checkout stood beside the locked copy, so the lock check ran and passed
+on each level. The record check passed on each (16 of 16), and each level's
+14 figures in runs/signoff.csv came out the same to the last digit. A0's,
+B0's and the grade's DEF and netlist files were the same, byte for byte, as
+those that a clean checkout of release 1.1's commit 21bbdf8 built on this
+machine the same day, and their GDS files equal but for their dates
+(scripts/gds_compare.py); run 40's own files were not kept, so the new
+layout is compared by its figures only. ``runs/release.sha256`` (``make
+release-digests``) now holds the digests of all four layouts' DEF and netlist
+files from this checkout. Both equivalence proofs gave EQUIVALENT with the
+scan enable low, and the own checks passed on all four (loop on the routed
+database: A0 +201.5 ps, B0 +94.5 ps, grade +123.1 ps at 1.0 ns, new layout
++96.8 ps). ``make handoff`` in the same checkout then wrote and read back
+the views of all four; the new layout's read-back hold was +39.5, +27.5 and
++13.0 ps at SS, TT and FF, as on run 40.

@@ -9,7 +9,7 @@ the markers beyond those that stock blocks show. runs/signoff.csv holds the
 figures that sign-off recorded for runs 12, 15, 21 and 40. Runs 18 to 21 are the
 1.0 GHz grade of B0, timed at 1.0 ns; their global-route figures are in
 runs/07_grade_1ghz.rst. Runs 25 to 40 are the new layout of B0 for power and
-area; the rows here are the runs that decided something, flow figures for the
+area, and runs 41 to 44 are release 1.2; the rows here are the runs that decided something, flow figures for the
 trials (setup at SS and hold at FF on global route or on the routed
 database), and every trial is in runs/08_b0_power_area.rst. Each record is in the file named in
 the last column.
@@ -350,6 +350,46 @@ the last column.
    * - 40
      - b64a178
      - new layout sign-off (GDS)
+     - +84.5
+     - 0
+     - +20.4
+     - 44
+     - 0
+     - 6,941 in cells
+     - :doc:`08_b0_power_area`
+   * - 41
+     - 66dfc6f
+     - A0 release 1.2 sign-off (GDS)
+     - +134
+     - 0
+     - +13.6
+     - 28
+     - 0
+     - 30,030
+     - :doc:`08_b0_power_area`
+   * - 42
+     - 66dfc6f
+     - B0 release 1.2 sign-off (GDS)
+     - +73.1
+     - 0
+     - +13.3
+     - n/a
+     - 0
+     - 30,084
+     - :doc:`08_b0_power_area`
+   * - 43
+     - 66dfc6f
+     - grade release 1.2 sign-off (GDS)
+     - +26.2
+     - 0
+     - +14.8
+     - 25
+     - 0
+     - 29,934
+     - :doc:`08_b0_power_area`
+   * - 44
+     - 66dfc6f
+     - new layout release 1.2 sign-off (GDS)
      - +84.5
      - 0
      - +20.4
