@@ -6,6 +6,8 @@ PNR_SDC     ?= $(firstword $(wildcard sdc/multicast_table.sdc sdc/func.sdc))
 PNR_THREADS ?= 6
 PNR_ROUTE_THREADS ?= 8
 PNR_LIMITS  ?= signoff/multicast_table.limits.toml
+# more arguments of the floorplan check, such as a layout whose pin order must be kept
+PNR_CHECK_ARGS ?=
 LAYPNR      ?= laypnr
 OPENROAD    ?= openroad
 PYTHON      ?= python3
@@ -24,8 +26,8 @@ pnr_env     = PNR_EXTRA_SETTINGS=$(PNR_EXTRA_SETTINGS) FUNC_PERIOD_PS=$(FUNC_PER
 pnr_route_stages := cts global_route route final
 pnr_stages := floorplan scan_swap global_place scan_stitch place $(pnr_route_stages)
 pnr_inputs_floorplan    = $(PNR_NETLIST) flow/pdn.tcl
-pnr_inputs_global_place = $(PNR_SDC)
-pnr_inputs_place        = $(PNR_SDC)
+pnr_inputs_global_place = $(PNR_SDC) flow/seed.tcl
+pnr_inputs_place        = $(PNR_SDC) flow/seed.tcl
 pnr_inputs_cts          = $(PNR_SDC) flow/corners.tcl flow/clock_report.tcl flow/scan_leaf.tcl
 pnr_inputs_global_route = $(PNR_SDC) flow/corners.tcl flow/clock_report.tcl
 pnr_inputs_route        = $(PNR_SDC) flow/corners.tcl
@@ -96,7 +98,7 @@ pnr-picture: $(PNR_DIR)/place.stamp
 # floorplan and scan targets on the placed layout
 pnr-check: $(PNR_DIR)/place.stamp
 	@$(PYTHON) scripts/check_floorplan.py --settings flow/settings.tcl $(PNR_EXTRA_SETTINGS) \
-	  --floorplan $(PNR_DIR)/floorplan.def --placed $(PNR_DIR)/place.def --limits $(PNR_LIMITS) \
+	  --floorplan $(PNR_DIR)/floorplan.def --placed $(PNR_DIR)/place.def --limits $(PNR_LIMITS) $(PNR_CHECK_ARGS) \
 	  > $(PNR_DIR)/reports/check_floorplan.rpt; status=$$?; cat $(PNR_DIR)/reports/check_floorplan.rpt; exit $$status
 
 # the same check must fail on a small broken layout, on exactly the listed items
