@@ -5,6 +5,9 @@ The plan was reviewed before design work by working concrete cases through it.
 Each fault below was shown with a failing case and fixed in the plan or the
 specification. The last column names the testbench run (``+test=NAME`` in
 tb/multicast_table_tb.sv), the Murphi model or the flow run that covers it.
+Rows D1 to D7 come from the review of the plan's section on the derivative
+outline, which was written after that level's first two layout runs (45 and
+46) and reviewed before the runs that followed.
 
 .. list-table::
    :header-rows: 1
@@ -110,3 +113,38 @@ tb/multicast_table_tb.sv), the Murphi model or the flow run that covers it.
      - medium
      - ``config_in_last`` ends every packet, and a command starts only when last comes on the beat that its opcode needs
      - ``malformed`` (long JOIN)
+   * - D1
+     - Derivative outline: the egress clock buffers move the mean register arrival later with them (a fifth of all registers), so the config port registers, 44 ps early in run 40, could pass the 55.5 ps port-register limit at SS
+     - high
+     - Offset held at 30 ps (SS) and 18 ps (FF) against the mean before insertion, and the flow's clock report gives the worst port register on each side once the buffers are in
+     - Clock report of run 49 and its sign-off, own port-skew check
+   * - D2
+     - Derivative outline: 2.5:1 and 54% at the start, against the 3:1 outline and 46% starting utilization of the specification
+     - medium
+     - The plan states that the derivative die fixes height and length, and the floorplan check holds the fixed core, the die height and the planned SRAM positions in place of utilization and aspect
+     - ``make cp-check`` and ``make cp-check-bad``
+   * - D3
+     - Derivative outline: the loop was expected at run 40's slack or better, but seeding cost A0's loop 29.7 ps in run 13
+     - medium
+     - Expectation requoted at +75 to +90 ps at sign-off, with seeded and unseeded layouts compared at global route
+     - Runs 49 and 50 (runs/09_b0_compact.rst)
+   * - D4
+     - Derivative outline: the crossbar's share of horizontal tracks (42%, 80%, 58%) left out the capacity that global routing holds back, which gives 49%, 99% and 72%
+     - medium
+     - Shares requoted on usable tracks, and the crossbar's reliance on M6 over the row stated
+     - Global-route overflow of runs 45 to 50
+   * - D5
+     - Derivative outline: SRAM signal pins are 267 (534 a channel), B0's row is 424.3 um as built, channel M3 tracks 2,150 against 3,800, run 15's utilization 50%, run 13's loss 66.6 ps, the die goal rounded up from 53,136 um2, and the Size table's 1,920 lane flops where both netlists have 1,992
+     - low
+     - Corrected in the plan
+     - This document
+   * - D6
+     - Derivative outline: channel rows of 154 sites (8.32 um) by the arithmetic of a 15.17 um west column, not 155
+     - low
+     - None: the floorplan of run 46 has 155-site rows in all 2,488 channel rows
+     - Floorplan DEF of run 46
+   * - D7
+     - Derivative outline: scan links into a delayed egress leaf lose about 33 ps of hold at FF, about 80 to 100 more hold cells
+     - low
+     - None: the scan chains are stitched along the leaves before the egress buffers go in, and all of a leaf's egress registers move together. Hold cells on scan inputs were 391 before the offset (run 46) and 389 to 395 with it (runs 47 to 49)
+     - Runs 46 to 49

@@ -164,7 +164,7 @@ Register group               Flops  Notes
 Bank read registers          2,048  clock-gated, loaded by lookups only
 Pending rows                 2,048  clock-gated, plus 16 x 9 for row and valid
 Egress output registers      1,600  data clock-gated, valids never gated
-Lanes                        1,920  960 in the clock-gated queue entries
+Lanes                        1,992  960 in the clock-gated queue entries
 Banks' read stage            160    row and kind of each SRAM read
 Switches                     288    pointers and grant registers
 Update engine                247
@@ -556,3 +556,253 @@ not 900. Setup slack given back for area and power (``-spend_slack``) made
 up part of that. Run 40 signed off at 6,940.6 um2 and 79.31 mW, so the power
 goal holds by 0.19 mW only. No RTL and no floorplan were changed, so no
 review rows were needed.
+
+B0 in the derivative outline
+----------------------------
+
+The derivative die keeps the ingress pipes north of the table and the egress
+replication engines south of it at their heights, and gives the east 15% of
+the strip to another block. The level is ``multicast_table_b0_compact``,
+built in ``build/b0_compact`` from B0's RTL as released, at 900 MHz and every
+limit of the specification. Its goals in
+``signoff/multicast_table_b0_compact.limits.toml`` are a die of at most
+53,140 um2 (85% of B0's 62,513 um2, rounded up), at most 7,150 um2 of
+standard cells and at
+most 79.5 mW at the workload, which are the goals that the layout of B0 for
+power and area met (run 40), and B0's 5.5 lookups per cycle and 16-cycle
+update bound. Ports and their order along each edge stay B0's. Pin
+positions and the outline change.
+
+Outline
+~~~~~~~
+
+The height stays 145.80 um. The die is 364.446 um wide, which gives
+53,136 um2. The core keeps B0's margin of 2.16 um (eight rows) on every side,
+so it is 360.126 x 141.48 um, 6,669 sites by 524 rows. The cells that
+synthesis gives (5,140 um2) and the SRAMs (22,472 um2) fill 54.2% of it at
+the start. With run 40's 6,941 um2 of cells after layout that becomes
+57.7%, against 50% in B0's outline. The specification's 3:1 outline and
+46% starting utilization belong to B0's strip. The derivative die fixes the
+height and the length instead, so this level is 2.5:1 and starts at 54%,
+and its floorplan check holds the fixed core size in place of the
+utilization and aspect.
+
+============================= ================ ==================
+Figure                        B0 (run 15)      Derivative
+============================= ================ ==================
+Die (um)                      428.76 x 145.80  364.446 x 145.80
+Core (sites x rows)           7,860 x 524      6,669 x 524
+SRAM row, share of core width 63%              74%
+Utilization after layout      50%              about 58%
+============================= ================ ==================
+
+SRAM row
+~~~~~~~~
+
+B0's row takes 424.3 um of core: 16 SRAMs of 16.72 um (267.5 um), eight
+channels of 15.34 um, seven blocked gaps of 2.02 um and a west column of
+19.9 um. Even at its minimums (14 um of rows in each channel, 2 um gaps, a
+15 um west column) it needs 417 um. Here 360.1 um is left, so the row is
+designed again.
+
+- The SRAMs stay in one row at B0's height (bottom at 41.04 um, a multiple
+  of 2.16 um so that the pins at 0.288 um pitch fall on M4 tracks). Two
+  rows would need 168 um of height. Turned by 90 degrees, the pin edge
+  would lie along M4's own direction, so the pins could not be reached.
+- Pairs keep facing each other across a shared channel (left SRAM flipped,
+  FN, pins east; right upright, N, pins west), so that eight channels serve
+  the 16 pin edges.
+- Pairs stand back to back. Their backs carry no pins, and the SRAM blocks
+  M1 to M4 over its whole area, so the 2 um gap of B0 bought nothing but
+  rows that were blocked anyway. The backs are 0.236 um apart: abutting at
+  0.02 um, the two M4 blockages broke the wide-metal spacing (seven
+  violations in run 45, this level's first routed layout).
+- What is left goes to the channels and the west column: channels of
+  9.47 um between the SRAM edges, 8.37 um of rows (155 sites) between the
+  0.54 um halos, and a west column of 15.17 um.
+
+The 267 signal pins of each SRAM sit on its pin edge on M4 at 0.288 um
+pitch, one pin every sixth M4 track: read data in the bottom 36.6 um,
+write data from 39.2 to 75.8 um, then address, write and chip enables and
+the clock at the top. A channel takes 534 of them. Every pin is left on M4
+into the channel, where a via takes it up to M5 or down to the channel's
+cells. A channel has 263 M3 tracks, 197 M5 tracks (before the 0.12 um straps
+every 5.4 um) and 147 M7 tracks, and M5 and M7 over the SRAMs are free of the
+SRAM's blockage, so the read data and the write data need not leave along
+the channel itself.
+
+The channel rows are 8.37 um wide. The tap command drops rows under its
+minimum width, which is set to 8 um here (B0 uses the 14 um channel
+minimum), and puts a tap cell at both ends of every row it keeps, so no
+cell in a channel is more than 4.2 um from a tap against the 25 um tap
+distance.
+
+Where the logic goes
+~~~~~~~~~~~~~~~~~~~~
+
+The placer heaps the logic under the middle of the row. Run 40's picture
+(runs/08_b0_power_area.rst) shows no registers beside banks 0 to 2 and 13
+to 15, and the egress registers only between about banks 2 and 12. By
+``scripts/unit_distance.py``, the mean and worst distance of a unit's
+registers from its SRAM's pin edge or from its own pins were:
+
+=============== ========================== ==========================
+Unit            B0 (run 15), mean / worst  Run 40, mean / worst
+=============== ========================== ==========================
+All banks       42.0 / 172.2 um            38.5 / 173.2 um
+Bank 0          75.8 / 136.3               71.8 / 107.1
+Bank 7          13.2 / 58.7                8.4 / 34.0
+Bank 15         115.8 / 172.2              114.0 / 173.2
+All lanes       43.5 / 259.6               53.4 / 236.7
+Lane 0          77.7 / 259.6               93.5 / 222.4
+Lane 7          100.9 / 235.1              115.7 / 236.7
+All egress      13.6 / 65.8                14.6 / 98.1
+Egress place 0  35.5 / 53.5                36.6 / 67.8
+Egress place 7  39.8 / 65.8                43.9 / 98.1
+=============== ========================== ==========================
+
+A bank is measured to its SRAM's pin edge, a lane to the span of its
+pipe's north pins, an egress place to the span of its slices' south pins.
+The full tables, and this layout's, are in the run record.
+
+The plan places each unit from the data flow:
+
+- Each bank's read data register bit in the channel row of the SRAM's read
+  data pin that feeds it, its pending row bits in the rows of the write data
+  pins that they drive, and its row and control registers beside the
+  address pins. The read register and the forwarding mux (stage L4) are
+  the bank's own, so they go beside its SRAM. Two banks share a channel
+  and stack one register column each, about 2.7 um of the 8.37 um rows.
+- Each lane's arrival and queue registers (141 of its 249) in the top six
+  rows under its pipe's pins. Its head, prefetch and queue pointers close
+  the issue loop through the switches, so they are left to the placer.
+- Each egress register in the bottom 12 rows under its own pin, in pin
+  order (200 a place over 45 um).
+- The switches stay clustered at the middle of the north band. Each bank's
+  arbiter is its switch, and the issue loop runs from every lane head
+  through every switch and back in one cycle. Beside its bank, bank 15's
+  switch would be 290 um from lane 0's head and the loop would cross the
+  die twice. The update engine's parser and response builder stay at the
+  west edge and its sequencer with the switches, as in B0.
+
+OpenROAD's placer takes a region as a fence, and a fence also keeps every
+other cell out, which the crossbar logic between the banks and the egress
+places needs. So the registers are seeded: ``flow/seed.tcl`` puts them at
+the sites above before the first global placement, holds them there
+through both global placements, and frees them for repair and
+legalization. A0 tried this seeding once (run 13, runs/05) and kept its
+first placement, because the lane selects then fanned out over egress
+places 370 um apart, setup lost 66.6 ps and the loop 29.7 ps at global
+route. Here the places span 315 um and run 40 had 85 ps of setup in hand,
+so the same cost is affordable. Seeded and unseeded layouts are compared
+at global route.
+
+Response crossbar
+~~~~~~~~~~~~~~~~~
+
+Each bank sends slice e of its read register (16 bits) to egress place e,
+with eight loads there, one for each lane's 16:1 select. 512 of these nets
+run from the west banks to the east places and 512 the other way, so 1,024
+cross the die's vertical centre line. Each lane's result bank, tag and
+valid (13 nets) reach all eight places, and the four lanes on each side add
+104 crossings. The south band (38.88 um) has 810 M4 and about 595 M6
+tracks across that line, the row above it about 1,290 M6 tracks (M4 is
+blocked there). Global routing holds back 25% of M4 and 10% of M6 for pin
+access, which leaves 1,143 usable tracks in the south band and 2,304 with
+the row. The 1,128 crossings take 49% of those, and 99% if they kept to the
+south band alone, so the crossbar relies on M6 over the row, which the
+update buses and the clock trunk also use.
+
+The shorter length changes none of these counts, because the band heights
+and the split at the centre line stay. The crossbar's wires get about 15%
+shorter. What shrinks is the vertical room in the row: the channels and
+gaps are 77.4 um in all against 136.7 um in B0, so 2,150 M3 tracks there
+against 3,800, while M5 and M7 over the SRAMs are unchanged. The
+2,048 read data nets go down from the channels to the south band on M3 in
+the channel and on M5 and M7 over the SRAMs (about 335 M5 and 245 M7 tracks
+over each SRAM). Global routing is the judge, and a run goes on to detailed
+routing only with no overflow.
+
+Request side
+~~~~~~~~~~~~
+
+In the north band (18.6 um: 387 M4 and about 285 M6 tracks) each lane sends
+its 16 request bits and row to the cluster, which returns 16 ``won`` bits,
+about 41 nets a lane, or 164 from each side. The switches send each bank
+its row, valid, write and update grant (11 nets), 88 to each side, and the
+engine's two 64-bit update buses and their controls (about 140 nets) run
+from the west column past every bank. About 390 nets cross a cut beside the
+cluster, 72% of the band's 546 usable horizontal tracks, so the update
+buses are expected on M6 over the row. The outer lanes come about 28 um closer to the cluster.
+
+Clock tree and scan
+~~~~~~~~~~~~~~~~~~~
+
+The tree keeps B0's structure and run 40's cells (``flow/cts.tcl``). The
+root sits under the clock pin in the north band, the net drops to the die's
+horizontal centre line and runs along it on M6 to the two half drivers in
+the channels beside the middle, which drive one tap in each channel. Each
+half of the trunk is now about 135 um long against about 160 um in B0, so
+the outer taps come closer to the middle ones. Below the taps the tree
+builder uses BUFx6f, BUFx8 and BUFx12f, each SRAM and its two write data
+gates hang on a BUFx8 leaf, and the scan chains are stitched again along
+the leaf nets once the tree is built, as in run 40. The 16 chains start and
+end at the west scan ports, which stay on the west edge in B0's order.
+
+The output budgets count from the mean register arrival. In this level's
+first routed layout (run 45) the egress registers under the south pins were
+clocked 31 ps ahead of that mean at SS and 11 ps at FF, so hold repair
+padded 1,002 outputs (796 in run 40). Lowering the hold margin for outputs is no way
+out: on run 40, the output hold slack at FF fell by up to 34 ps from the
+global-route estimate to sign-off's extraction (median 6 ps, by
+``flow/output_hold.tcl`` on its global-route database and on its routed
+database with sign-off's FF parasitics), because the
+launching register and the register that the budgets count from share
+little of the tree and the 5% derates act on the rest. So the egress
+registers are clocked later instead. Once the tree is built, each leaf
+net's egress registers get a buffer of their own, the cell that brings
+their mean arrival nearest to 30 ps (SS) and 18 ps (FF) after the mean of
+all registers as it stood before. The 1,600 egress registers are a fifth
+of all registers, so the buffers move that mean about 6 ps (SS) later
+themselves, and every other port register moves the same amount earlier
+against it. Sign-off allows a port register 55.5 ps either side of the
+mean at each corner. The config registers sat 44 ps early in run 40 at
+sign-off, so the offset is held to what keeps both sides inside the limit
+with about 10 ps to spare, and the flow's clock report gives the worst
+port register on each side after the buffers go in. Scan links within an
+egress leaf stay within one leaf net, because all of a leaf's egress
+registers move together. The later clock also gives the crossbar paths into
+the egress registers that time. The hold cells on output ports are counted
+before and after.
+
+Power grid and IR drop
+~~~~~~~~~~~~~~~~~~~~~~
+
+The grid is B0's: M5 straps every 5.4 um, M6 every 21.6 um, M7 every
+10.8 um, M8 and M9 every 16.2 um, with the supply pins on M9. Run 40 read
+1.01% (7.1 mV) of drop at 79.3 mW over 62,513 um2. The same power over
+53,136 um2 is 18% more current per strap, so we expect about 1.2% against
+the 2.5% limit. The straps keep their pitch, since the SRAMs' share of the
+current is local to each SRAM.
+
+Issue loop
+~~~~~~~~~~
+
+The loop runs from a lane head through the switch cluster and back. Run 40
+read +84.5 ps at sign-off and +96.8 ps on its routed database
+(``make check-loop``). The cluster stays in the middle and the longest lane
+to cluster distance falls from about 190 um to about 160 um, which is worth
+about 17 to 25 ps over both ways of the loop at SS. Seeding cost A0's loop
+29.7 ps at global route in run 13, even with the lane heads free, so we
+expect +75 to +90 ps at sign-off, and the seeded and unseeded layouts are
+compared at global route.
+
+Goals and margins
+~~~~~~~~~~~~~~~~~
+
+Run 40 met cell area with 209 um2 and power with 0.19 mW in hand. Seeded
+registers lengthen the crossbar nets from the banks to the places, which
+the placer's repair buffers, and the clock offset adds about 80 leaf
+buffers. Against that, the crossbar's wires are 15% shorter and the
+output padding should go. Power is the tight goal again, and it is
+judged on each run's cell mix at global route before the sign-off run.
