@@ -18,6 +18,7 @@ include eco/eco.mk
 include tools/eco_layout.mk
 include tools/grade.mk
 include tools/lp.mk
+include tools/compact.mk
 include tools/mutant_proof.mk
 
 # testbench runs in Verilator, as sign-off builds them
@@ -63,35 +64,39 @@ ci-flow: pnr-place pnr-check pnr-check-bad pnr-picture handoff-check-bad
 	$(MAKE) check-tree CLOCK_STAGE=cts
 	$(MAKE) check-tree-bad
 
-ci: function ci-flow early b0-function g1-function lp-function proof-survivor9 proof-survivor9-bad \
+ci: function ci-flow early b0-function g1-function lp-function cp-function proof-survivor9 proof-survivor9-bad \
     proof-control104 proof-control104-a0 proof-control104-bad
 
-# Both steppings from the checkout to GDS, B0 by its patch on A0's database, B0's 1.0 GHz grade and B0 laid
-# out again for power and area by their own full implementations, then each one's sign-off, the proofs of
-# B0's and the new layout's routed netlists against B0's RTL, and the own checks on all four.
+# Both steppings from the checkout to GDS, B0 by its patch on A0's database, B0's 1.0 GHz grade, B0 laid out
+# again for power and area and B0 in the derivative outline by their own full implementations, then each
+# one's sign-off, the proofs of the B0 layouts' routed netlists against B0's RTL, and the own checks on all
+# five. The released layouts are first compared with their digests in runs/release.sha256.
 B0_CHECKS = PNR_DIR=$(B0_PNR_DIR) SCAN_NETLIST=$(B0_PNR_DIR)/final.v VT_LAYOUT=$(B0_PNR_DIR)/final.def \
     CLOCK_STAGE=final CLOCK_PLACED_DEF=$(PNR_DIR)/place.def LOOP_STAGE=final CHECKS_DIR=$(B0_DIR)/checks \
     CHECK_RTL_LIST=$(B0_RTL_LIST)
 
-# SIGNOFF_ARGS=--release runs all four with the release bars.
+# SIGNOFF_ARGS=--release runs all five with the release bars.
 SIGNOFF_ARGS ?=
 SIGNOFF_LOGS := $(BUILD)/signoff_logs
 
-# Sign-off runs in two lanes side by side, A0 then B0, and the grade then the new layout, each level's
-# verdict and checks in a log of its own; the logs are printed in that order once both lanes end.
-signoff: pnr-layout $(PNR_DIR)/place.v b0-synth b0-layout g1-design g1-layout lp-layout
+# Sign-off runs in three lanes side by side, A0 then B0, the grade then the power and area layout, and the
+# derivative outline, each level's verdict and checks in a log of its own; the logs are printed in that order
+# once every lane ends.
+signoff: pnr-layout $(PNR_DIR)/place.v b0-synth b0-layout g1-design g1-layout lp-layout cp-layout
 	@mkdir -p $(SIGNOFF_LOGS); rm -f $(SIGNOFF_LOGS)/*.log $(SIGNOFF_LOGS)/*.status
+	@$(MAKE) --no-print-directory release-check > $(SIGNOFF_LOGS)/digests.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/digests.status
 	@{ $(MAKE) --no-print-directory signoff-a0 > $(SIGNOFF_LOGS)/a0.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/a0.status; \
 	   $(MAKE) --no-print-directory signoff-b0 > $(SIGNOFF_LOGS)/b0.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/b0.status; } & \
 	 { $(MAKE) --no-print-directory signoff-g1 > $(SIGNOFF_LOGS)/g1.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/g1.status; \
 	   $(MAKE) --no-print-directory signoff-lp > $(SIGNOFF_LOGS)/lp.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/lp.status; } & \
+	 { $(MAKE) --no-print-directory signoff-cp > $(SIGNOFF_LOGS)/cp.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/cp.status; } & \
 	 wait; status=0; \
-	 for level in a0 b0 g1 lp; do \
+	 for level in digests a0 b0 g1 lp cp; do \
 	   cat $(SIGNOFF_LOGS)/$$level.log; \
 	   [ "$$(cat $(SIGNOFF_LOGS)/$$level.status 2>/dev/null)" = 0 ] || { echo "signoff-$$level: FAIL"; status=1; }; \
 	 done; exit $$status
 
-.PHONY: signoff-a0 signoff-b0 signoff-g1 signoff-lp
+.PHONY: signoff-a0 signoff-b0 signoff-g1 signoff-lp signoff-cp
 
 signoff-a0:
 	@status=0; \
@@ -122,9 +127,18 @@ signoff-lp:
 	$(MAKE) lp-checks || status=1; \
 	exit $$status
 
-# Digests of the four routed layouts' DEF and netlist files as released: release-digests writes
+signoff-cp:
+	@status=0; \
+	signoff run signoff/multicast_table_b0_compact.toml $(SIGNOFF_ARGS) -j $(SIGNOFF_JOBS) \
+	    --out $(CP_DIR)/signoff/multicast_table_b0_compact || status=1; \
+	$(MAKE) cp-equiv-layout || status=1; \
+	$(MAKE) cp-check || status=1; \
+	$(MAKE) cp-checks || status=1; \
+	exit $$status
+
+# Digests of the routed layouts' DEF and netlist files as released: release-digests writes
 # runs/release.sha256 from a release run's build folder, and release-check compares a rebuild with it.
-RELEASE_FILES = $(foreach dir,$(PNR_DIR) $(B0_PNR_DIR) $(G1_PNR_DIR) $(LP_PNR_DIR),$(dir)/final.def $(dir)/final.v)
+RELEASE_FILES = $(foreach dir,$(PNR_DIR) $(B0_PNR_DIR) $(G1_PNR_DIR) $(LP_PNR_DIR) $(CP_PNR_DIR),$(dir)/final.def $(dir)/final.v)
 
 .PHONY: release-digests release-check release-check-bad
 release-digests:

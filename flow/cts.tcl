@@ -380,6 +380,74 @@ foreach tap $balanced_taps {
 puts $balance_report "mean register arrival of each column in ps, estimated wires"
 close $balance_report
 puts [exec cat $build_dir/reports/cts.tap_balance.rpt]
+# Egress port registers clocked after the mean
+# The output budgets count from the mean register arrival, and the egress registers under the south pins
+# come out about 30 ps ahead of it at SS, so hold repair padded nearly every output. The egress registers
+# of each leaf net get a buffer of their own, the cell that brings their mean arrival nearest to the
+# offsets above the mean that the settings give for both corners.
+if {[llength $egress_clock_offset] == 2} {
+  lassign $egress_clock_offset offset_slow offset_fast
+  set target_slow [expr {[mean_clock_arrival clk slow] + $offset_slow}]
+  set target_fast [expr {[mean_clock_arrival clk fast] + $offset_fast}]
+  set egress_nets {}
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^egress\\?\[} [$inst getName]] || ![regexp {^(DFF|SDF)} $master]} continue
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isClocked]} {
+        dict lappend egress_nets [[$iterm getNet] getName] $iterm
+      }
+    }
+  }
+  set egress_cells {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
+                    BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R}
+  set egress_buffers {}
+  set index 0
+  dict for {net iterms} $egress_nets {
+    set x 0
+    set y 0
+    foreach iterm $iterms {
+      lassign [$iterm getAvgXY] found pin_x pin_y
+      incr x $pin_x
+      incr y $pin_y
+    }
+    set count [llength $iterms]
+    set buffer [new_inst [insert_buffer -buffer_cell [lindex $egress_cells 0] \
+      -load_pins [get_pins [lmap iterm $iterms {pin_name $iterm}]] \
+      -location [list [microns [expr {$x / $count}]] [microns [expr {$y / $count}]]] \
+      -buffer_name egress_clock_$index -net_name egress_clock_$index]]
+    lappend egress_buffers [list $buffer [lmap iterm $iterms {pin_name $iterm}]]
+    incr index
+  }
+  estimate_parasitics -placement
+  set egress_report [open $build_dir/reports/cts.egress_clock.rpt w]
+  puts $egress_report [format "%-18s %6s %-20s %9s %9s" buffer sinks cell "slow" "fast"]
+  foreach item $egress_buffers {
+    lassign $item buffer pins
+    set best ""
+    set best_error 1e9
+    foreach cell $egress_cells {
+      $buffer swapMaster [[ord::get_db] findMaster $cell]
+      set slow [expr {[tcl::mathop::+ {*}[lmap pin $pins {clock_arrival [get_pins $pin] slow}]] / [llength $pins]}]
+      set fast [expr {[tcl::mathop::+ {*}[lmap pin $pins {clock_arrival [get_pins $pin] fast}]] / [llength $pins]}]
+      set error [expr {max(abs($slow - $target_slow), abs($fast - $target_fast))}]
+      if {$error < $best_error} {
+        set best $cell
+        set best_error $error
+        set best_slow $slow
+        set best_fast $fast
+      }
+    }
+    $buffer swapMaster [[ord::get_db] findMaster $best]
+    puts $egress_report [format "%-18s %6d %-20s %9.1f %9.1f" [$buffer getName] [llength $pins] $best \
+      [expr {$best_slow - $target_slow + $offset_slow}] [expr {$best_fast - $target_fast + $offset_fast}]]
+  }
+  puts $egress_report "mean arrival of each buffer's registers against the mean of all registers, in ps"
+  close $egress_report
+  set_dont_touch [lmap item $egress_buffers {[lindex $item 0] getName}]
+  puts "egress clock: [llength $egress_buffers] leaf nets given a buffer"
+}
+
 report_stage cts_tree
 report_clocks cts_tree
 report_taps cts_tree $taps

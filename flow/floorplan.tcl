@@ -122,7 +122,9 @@ if {$west_column_width < [to_dbu $west_column_min]} {
 for {set pair 0} {$pair < $pairs - 1} {incr pair} {
   set x1 [lindex $pair_boxes $pair 1]
   set x2 [lindex $pair_boxes [expr {$pair + 1}] 0]
-  odb::dbBlockage_create $block $x1 [expr {$y - $halo_y}] $x2 [expr {$y + $macro_height + $halo_y}]
+  if {$x2 > $x1} {
+    odb::dbBlockage_create $block $x1 [expr {$y - $halo_y}] $x2 [expr {$y + $macro_height + $halo_y}]
+  }
 }
 
 # taps

@@ -9,7 +9,15 @@ if {[llength $opt_config] > 0} {
   set_opt_config {*}$opt_config
 }
 
+# The placer draws the logic to the middle of the die, so seeded registers are held while it runs.
+if {$seed_units} {
+  source [file join [file dirname [info script]] seed.tcl]
+  seed_registers
+}
 global_placement -timing_driven -routability_driven -density $place_density
+if {$seed_units} {
+  hold_seeds PLACED
+}
 
 estimate_parasitics -placement
 check_stage 0

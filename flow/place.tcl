@@ -6,7 +6,15 @@ read_db $build_dir/scan_stitch.odb
 load_timing
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 
+if {$seed_units} {
+  source [file join [file dirname [info script]] seed.tcl]
+  seed_registers 0
+  hold_seeds FIRM
+}
 global_placement -incremental -timing_driven -routability_driven -density $place_density
+if {$seed_units} {
+  hold_seeds PLACED
+}
 estimate_parasitics -placement
 
 # Case analysis on scan_en keeps repair off its net, so it is lifted for the repair and the SDC read again.

@@ -55,6 +55,8 @@ set scan_strip_width 10.8
 
 # placement
 set place_density   0.62
+# global placement: seed bank, lane and egress registers beside their SRAM pins and ports (flow/seed.tcl)
+set seed_units      0
 # placement and repair: settings that steer sizing and buffering, stored in the design (empty: as A0)
 set opt_config {}
 
@@ -71,6 +73,10 @@ set bank_leaf_buffer BUFx24_ASAP7_75t_L
 set cts_buffers    {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set cts_clustering {}
 set cts_max_skew   40
+
+# clock tree: the egress registers' mean clock arrival above the mean of all registers, in ps at SS and FF,
+# set by a buffer on each leaf net's egress registers (empty: as the tree builds it)
+set egress_clock_offset {}
 
 # clock tree: stitch the scan chains again along the tree's leaf nets once it is built (flow/scan_leaf.tcl)
 set scan_order_by_leaf 0
