@@ -155,6 +155,19 @@ release-check-bad:
 	    | sha256sum -c -; then echo "release-check-bad: a wrong digest passed"; exit 1; \
 	 else echo "release-check-bad: the wrong digest failed, as it should"; fi
 
+# Distance of each bank's, lane's and egress place's registers from its SRAM or its pins, on the routed B0,
+# the power and area layout and the derivative outline; the script must fail on a broken layout.
+.PHONY: unit-distances unit-distance-bad
+unit-distances:
+	@for dir in $(B0_PNR_DIR) $(LP_PNR_DIR) $(CP_PNR_DIR); do \
+	  $(PYTHON) scripts/unit_distance.py --def $$dir/final.def --csv $$dir/unit_distance.csv || exit 1; echo; \
+	done
+
+unit-distance-bad:
+	@if $(PYTHON) scripts/unit_distance.py --def tests/cases/unit_distance_bad.def; then \
+	  echo "unit-distance-bad: a broken layout was measured"; exit 1; \
+	else echo "unit-distance-bad: the broken layout failed, as it should"; fi
+
 # the documents' pictures, drawn by flow/picture.tcl
 doc/layout_placed.png: pnr-picture
 	cp $(PNR_DIR)/place.png $@

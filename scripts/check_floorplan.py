@@ -21,7 +21,11 @@ def read_settings(paths):
     values = {}
     for path in paths:
         with open(path) as handle:
-            for line in handle:
+            lines = iter(handle)
+            for line in lines:
+                # a braced list may run over several lines
+                while line.count("{") > line.count("}"):
+                    line = line.rstrip("\n") + " " + next(lines).strip()
                 match = re.match(r"\s*set\s+(\w+)\s+(.+?)\s*$", line)
                 if not match:
                     continue
@@ -198,6 +202,10 @@ def check(args):
     margins = [core[0] - die[0], core[1] - die[1], die[2] - core[2], die[3] - core[3]]
     report.item("die_margin", all(0 < m <= 5 for m in margins),
                 "core to die " + " ".join(f"{m:.2f}" for m in margins) + " um")
+    if "die_height_plan" in settings:
+        want = float(settings["die_height_plan"])
+        height = die[3] - die[1]
+        report.item("die_height", abs(height - want) < 0.001, f"{height:.3f} um, planned {want:.3f}")
 
     # SRAM row
     macros = sorted(((name, entry) for name, entry in placed.components.items()
@@ -209,6 +217,13 @@ def check(args):
         return report
     banks = [bank_number(name) for name, _ in macros]
     report.item("bank_order", banks == list(range(bank_count)), f"west to east {banks}")
+    if "sram_x_plan" in settings:
+        planned = [float(value) for value in settings["sram_x_plan"].split()]
+        placed_x = {bank_number(name): entry["x"] for name, entry in macros}
+        moved = [f"bank {bank} at {placed_x.get(bank)}" for bank, x in enumerate(planned)
+                 if placed_x.get(bank) is None or abs(placed_x[bank] - x) > 0.001]
+        report.item("sram_positions", len(planned) == bank_count and not moved,
+                    f"{len(moved)} SRAMs off the planned x {moved[:3]}")
     orients = [entry["orient"] for _, entry in macros]
     expected = ["FN" if index % 2 == 0 else "N" for index in range(bank_count)]
     wrong = [f"{name} {entry['orient']}" for (name, entry), want in zip(macros, expected)
@@ -313,6 +328,27 @@ def check(args):
             wrong_layer.append(name)
     report.item("pins_placed", not unplaced, f"{len(unplaced)} unplaced {unplaced[:3]}")
     report.item("pin_layers", not wrong_layer, f"{len(wrong_layer)} off M2..M7 or across the edge {wrong_layer[:3]}")
+    if args.pin_order:
+        reference = Def(args.pin_order)
+        ref_sides = defaultdict(list)
+        for name, pin in reference.pins.items():
+            if pin["use"] in ("POWER", "GROUND") or not pin["ports"] or pin["ports"][0][1] is None:
+                continue
+            box = pin["ports"][0][1]
+            distances = {"west": box[0] - reference.die[0], "south": box[1] - reference.die[1],
+                         "east": reference.die[2] - box[2], "north": reference.die[3] - box[3]}
+            ref_sides[min(distances, key=distances.get)].append((name, (box[0] + box[2]) / 2, (box[1] + box[3]) / 2))
+        out_of_order = []
+        for side in ("north", "south", "west", "east"):
+            along = 2 if side in ("west", "east") else 1
+            ours = [pin[0] for pin in sorted(sides[side], key=lambda pin: pin[along])]
+            theirs = [pin[0] for pin in sorted(ref_sides[side], key=lambda pin: pin[along])]
+            if ours != theirs:
+                first = next((index for index, pair in enumerate(zip(ours, theirs)) if pair[0] != pair[1]),
+                             min(len(ours), len(theirs)))
+                out_of_order.append(f"{side} from pin {first} ({len(ours)} against {len(theirs)})")
+        report.item("pin_order", bool(reference.pins) and not out_of_order,
+                    f"each edge against {args.pin_order}: {', '.join(out_of_order) or 'same order'}")
     report.item("east_edge", not sides["east"], f"{len(sides['east'])} pins {[p[0] for p in sides['east'][:3]]}")
     misplaced = [p[0] for p in sides["north"] if not re.match(r"(lookup_|clk$)", p[0])]
     misplaced += [p[0] for p in sides["south"] if not p[0].startswith("egress_")]
@@ -452,6 +488,7 @@ def main():
     parser.add_argument("--tolerance", type=float, default=0.005)
     parser.add_argument("--tap-reach", type=float, default=30.0)
     parser.add_argument("--no-chains", dest="chains", action="store_false")
+    parser.add_argument("--pin-order", help="DEF whose pin order along each edge must be kept")
     args = parser.parse_args()
     report = check(args)
     print(f"{report.passed} passed, {report.failed} failed")
