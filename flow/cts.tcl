@@ -373,6 +373,27 @@ foreach pass {1 2} {
   }
 }
 set_dont_touch [lmap tap $taps {$tap getName}]
+
+# Where the settings ask for it, each tap is put in the row that starts on the centre line, at its channel's
+# middle on the site grid, and held there. Narrow channels leave legalization no room on that row otherwise.
+if {$clock_taps_fixed} {
+  set core [$block getCoreArea]
+  set site [[lindex [$block getRows] 0] getSite]
+  set row_y [expr {[$core yMin] + (($centre_y - [$core yMin]) / [$site getHeight]) * [$site getHeight]}]
+  foreach row [$block getRows] {
+    if {[[$row getBBox] yMin] == $row_y} {
+      set row_orient [$row getOrient]
+    }
+  }
+  foreach tap $taps x $tap_x {
+    set left [expr {$x - [[$tap getMaster] getWidth] / 2}]
+    set left [expr {[$core xMin] + (($left - [$core xMin]) / [$site getWidth]) * [$site getWidth]}]
+    $tap setOrient $row_orient
+    $tap setLocation $left $row_y
+    $tap setPlacementStatus FIRM
+    puts "clock tap [$tap getName] held at ([microns $left], [microns $row_y])"
+  }
+}
 foreach tap $balanced_taps {
   puts $balance_report [format "%-18s %-20s %9.1f %9.1f %-20s %9.1f %9.1f" [$tap getName] \
     {*}[dict get $before [$tap getName]] [[$tap getMaster] getName] [column_mean $tap slow] [column_mean $tap fast]]

@@ -18,6 +18,21 @@ proc seed_rows_init {} {
     set box [$inst getBBox]
     dict lappend ::seed_taken [$box yMin] [list [$box xMin] [$box xMax]]
   }
+
+  # The channel rows at the die's horizontal centre line are left to the clock taps and the trunk's drivers,
+  # which the seeds there pushed a row off the line.
+  set die [$block getDieArea]
+  set centre_y [expr {([$die yMin] + [$die yMax]) / 2}]
+  set channel_limit [expr {round(20.0 * [$block getDbUnitsPerMicron])}]
+  dict for {y spans} $::seed_rows {
+    set height [[[lindex [$block getRows] 0] getSite] getHeight]
+    if {$y + $height < $centre_y - $height || $y > $centre_y + $height} continue
+    foreach span $spans {
+      if {[lindex $span 1] - [lindex $span 0] < $channel_limit} {
+        dict lappend ::seed_taken $y $span
+      }
+    }
+  }
 }
 
 proc seed_free {y x0 x1} {

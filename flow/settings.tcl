@@ -83,6 +83,8 @@ set scan_order_by_leaf 0
 
 # clock tree: hold the trunk's two drivers in the row on the centre line (A0 lets legalization place them)
 set trunk_drivers_fixed 0
+# clock tree: hold each tap in the row on the centre line, in its channel's middle
+set clock_taps_fixed 0
 
 # A variant's settings where they differ from these, named by the environment
 if {[info exists ::env(PNR_EXTRA_SETTINGS)] && $::env(PNR_EXTRA_SETTINGS) ne ""} {
