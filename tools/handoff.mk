@@ -17,6 +17,8 @@ handoff_pnr_b0_1ghz = $(G1_PNR_DIR)
 handoff_env_b0_1ghz = FUNC_PERIOD_PS=$(G1_PERIOD)
 handoff_pnr_b0_lp = $(LP_PNR_DIR)
 handoff_pnr_b0_compact = $(CP_PNR_DIR)
+# the derivative outline's pins have a table of their own in doc/integration.rst
+handoff_pin_level_b0_compact = --level b0_compact
 handoff_laypnr   = PNR_THREADS=$(HANDOFF_THREADS) $(LAYPNR) -exit -no_init -no_splash -threads $(HANDOFF_THREADS)
 handoff_openroad = $(OPENROAD) -exit -no_init -no_splash -threads $(HANDOFF_THREADS)
 
@@ -83,7 +85,7 @@ define handoff_check
 	    $(handoff_laypnr) scripts/view_read.tcl > $$work/logs/read_timing_$$corner.log 2>&1 || status=1; \
 	  grep -E '^(PASS|FAIL) ' $$work/logs/read_timing_$$corner.log || { echo "FAIL timing: no verdict at $$corner"; status=1; }; \
 	done; \
-	$(PYTHON) scripts/pin_table.py $$views/multicast_table.pins --check doc/integration.rst || status=1; \
+	$(PYTHON) scripts/pin_table.py $$views/multicast_table.pins --check doc/integration.rst $(handoff_pin_level_$(1)) || status=1; \
 	if [ $$status -eq 0 ]; then echo "handoff-check-$(1): PASS"; else echo "handoff-check-$(1): FAIL"; fi; exit $$status
 endef
 
