@@ -403,9 +403,10 @@ close $balance_report
 puts [exec cat $build_dir/reports/cts.tap_balance.rpt]
 # Egress port registers clocked after the mean
 # The output budgets count from the mean register arrival, and the egress registers under the south pins
-# come out about 30 ps ahead of it at SS, so hold repair padded nearly every output. The egress registers
-# of each leaf net get a buffer of their own, the cell that brings their mean arrival nearest to the
-# offsets above the mean that the settings give for both corners.
+# come out about 30 ps ahead of it at SS, so hold repair padded nearly every output. A leaf buffer that
+# drives egress registers alone is given the size that brings their mean arrival nearest to the offsets
+# above the mean that the settings give for both corners. Egress registers on a shared leaf net get a
+# buffer of their own, sized the same way. A buffer on every leaf net cost 0.40 mW in run 52.
 if {[llength $egress_clock_offset] == 2} {
   lassign $egress_clock_offset offset_slow offset_fast
   set target_slow [expr {[mean_clock_arrival clk slow] + $offset_slow}]
@@ -421,10 +422,26 @@ if {[llength $egress_clock_offset] == 2} {
     }
   }
   set egress_cells {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
-                    BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R}
+                    BUFx12f_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R
+                    BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
   set egress_buffers {}
   set index 0
+  set resized 0
   dict for {net iterms} $egress_nets {
+    set driver {}
+    set others 0
+    foreach iterm [[$block findNet $net] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } elseif {[lsearch -exact $iterms $iterm] < 0} {
+        incr others
+      }
+    }
+    if {$others == 0 && $driver ne {} && [regexp {^BUF} [[$driver getMaster] getName]]} {
+      lappend egress_buffers [list $driver [lmap iterm $iterms {pin_name $iterm}]]
+      incr resized
+      continue
+    }
     set x 0
     set y 0
     foreach iterm $iterms {
@@ -466,7 +483,7 @@ if {[llength $egress_clock_offset] == 2} {
   puts $egress_report "mean arrival of each buffer's registers against the mean of all registers, in ps"
   close $egress_report
   set_dont_touch [lmap item $egress_buffers {[lindex $item 0] getName}]
-  puts "egress clock: [llength $egress_buffers] leaf nets given a buffer"
+  puts "egress clock: $resized leaf buffers sized, [expr {[llength $egress_buffers] - $resized}] leaf nets given a buffer"
 }
 
 report_stage cts_tree
