@@ -424,6 +424,9 @@ if {[llength $egress_clock_offset] == 2} {
   set egress_cells {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
                     BUFx12f_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R
                     BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+  # A BUFx2 on a whole leaf net of about 20 egress registers gave them 67.6 ps of clock slew at TT in run 53,
+  # against the 60 ps that sign-off allows, so a leaf buffer keeps at least a BUFx3.
+  set leaf_cells [lsearch -all -inline -not $egress_cells BUFx2_*]
   set egress_buffers {}
   set index 0
   set resized 0
@@ -438,7 +441,7 @@ if {[llength $egress_clock_offset] == 2} {
       }
     }
     if {$others == 0 && $driver ne {} && [regexp {^BUF} [[$driver getMaster] getName]]} {
-      lappend egress_buffers [list $driver [lmap iterm $iterms {pin_name $iterm}]]
+      lappend egress_buffers [list $driver [lmap iterm $iterms {pin_name $iterm}] $leaf_cells]
       incr resized
       continue
     }
@@ -454,17 +457,17 @@ if {[llength $egress_clock_offset] == 2} {
       -load_pins [get_pins [lmap iterm $iterms {pin_name $iterm}]] \
       -location [list [microns [expr {$x / $count}]] [microns [expr {$y / $count}]]] \
       -buffer_name egress_clock_$index -net_name egress_clock_$index]]
-    lappend egress_buffers [list $buffer [lmap iterm $iterms {pin_name $iterm}]]
+    lappend egress_buffers [list $buffer [lmap iterm $iterms {pin_name $iterm}] $egress_cells]
     incr index
   }
   estimate_parasitics -placement
   set egress_report [open $build_dir/reports/cts.egress_clock.rpt w]
   puts $egress_report [format "%-18s %6s %-20s %9s %9s" buffer sinks cell "slow" "fast"]
   foreach item $egress_buffers {
-    lassign $item buffer pins
+    lassign $item buffer pins cells
     set best ""
     set best_error 1e9
-    foreach cell $egress_cells {
+    foreach cell $cells {
       $buffer swapMaster [[ord::get_db] findMaster $cell]
       set slow [expr {[tcl::mathop::+ {*}[lmap pin $pins {clock_arrival [get_pins $pin] slow}]] / [llength $pins]}]
       set fast [expr {[tcl::mathop::+ {*}[lmap pin $pins {clock_arrival [get_pins $pin] fast}]] / [llength $pins]}]

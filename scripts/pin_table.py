@@ -96,17 +96,20 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("pins", help="pin order: edge index pin layer x y")
     parser.add_argument("--check", metavar="RST", help="fail unless the table in this document is the same")
+    parser.add_argument("--level", default="", help="the level whose table is marked with its name")
     args = parser.parse_args()
+    begin = f"{BEGIN} {args.level}".rstrip()
+    end = f"{END} {args.level}".rstrip()
     lines = table(args.pins)
     if not args.check:
         print("\n".join(lines))
         return 0
     with open(args.check) as handle:
         text = handle.read().splitlines()
-    if BEGIN not in text or END not in text:
-        print(f"FAIL pin table: no '{BEGIN}' and '{END}' in {args.check}")
+    if begin not in text or end not in text:
+        print(f"FAIL pin table: no '{begin}' and '{end}' in {args.check}")
         return 1
-    found = [line for line in text[text.index(BEGIN) + 1:text.index(END)]]
+    found = [line for line in text[text.index(begin) + 1:text.index(end)]]
     while found and not found[0].strip():
         found.pop(0)
     while found and not found[-1].strip():
