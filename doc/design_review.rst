@@ -117,7 +117,7 @@ outline, which was written after that level's first two layout runs (45 and
      - Derivative outline: the egress clock buffers move the mean register arrival later with them (a fifth of all registers), so the config port registers, 44 ps early in run 40, could pass the 55.5 ps port-register limit at SS
      - high
      - Offset held at 30 ps (SS) and 18 ps (FF) against the mean before insertion, and the flow's clock report gives the worst port register on each side once the buffers are in
-     - Clock report of run 49 and its sign-off, own port-skew check
+     - Clock reports of runs 49 to 54, sign-off's clocks check and the own port-skew check on run 54
    * - D2
      - Derivative outline: 2.5:1 and 54% at the start, against the 3:1 outline and 46% starting utilization of the specification
      - medium
@@ -127,7 +127,7 @@ outline, which was written after that level's first two layout runs (45 and
      - Derivative outline: the loop was expected at run 40's slack or better, but seeding cost A0's loop 29.7 ps in run 13
      - medium
      - Expectation requoted at +75 to +90 ps at sign-off, with seeded and unseeded layouts compared at global route
-     - Runs 49 and 50 (runs/09_b0_compact.rst)
+     - Runs 49 and 50 (runs/09_b0_compact.rst), and run 54's sign-off
    * - D4
      - Derivative outline: the crossbar's share of horizontal tracks (42%, 80%, 58%) left out the capacity that global routing holds back, which gives 49%, 99% and 72%
      - medium

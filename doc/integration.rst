@@ -16,7 +16,9 @@ Stepping B0 is a functional ECO of A0 with the same ports and outline, and is
 signed off too (run 15). B0's 1.0 GHz grade, for the faster part, is signed
 off at 1.0 ns in B0's outline and pins (run 21), and a new layout of B0's
 function for lower power and area is signed off at 900 MHz in the same
-outline and pins (run 40).
+outline and pins (run 40). B0's function in the derivative die, a strip 15%
+shorter at the same height, is laid out at 900 MHz with B0's ports in their
+order (run 54).
 
 Outline and neighbours
 ----------------------
@@ -500,6 +502,231 @@ Standard cell area              7,611.9 um2      6,940.6 um2
 The new level's insertion figures are ``make handoff-b0_lp``'s measurements,
 and the others are sign-off's.
 
+B0 in the derivative outline
+----------------------------
+
+The level ``multicast_table_b0_compact`` is B0's RTL implemented in full at
+900 MHz for the derivative die, whose strip keeps the height of 145.80 um
+and gives its east 15% to another block (runs/09_b0_compact.rst). Its
+function, ports, SDC and budgets are B0's, cycle for cycle. Sign-off's
+frozen check holds its ports and their order along each edge to B0's final
+DEF, and the floorplan check (``make cp-check``) holds the die height, the
+SRAM positions and the same pin order. The outline and the pin positions
+are its own.
+
+========================= =====================================================
+Item                      Value
+========================= =====================================================
+Die                       364.446 x 145.80 um (53,136 um2), origin at the lower
+                          left corner
+Core                      360.126 x 141.48 um, 2.16 um inside the die on every
+                          side
+SRAM row                  16 macros, bottom edge at y = 41.04 um, in pairs
+                          back to back 0.236 um apart, each pair facing a
+                          9.47 um channel; bank 0 at x = 17.334 um, bank 15
+                          ending at x = 362.266 um
+North pins                M5 at y = 145.758 um, 22 for each ingress pipe over
+                          its eighth of the core at a 2.05 um pitch (pipe 0
+                          from x = 3.18 to 46.14 um, pipe 7 from 318.30 to
+                          361.26 um), ``clk`` at x = 182.22 um
+South pins                M5 at y = 0.042 um, 200 for each egress pipe over its
+                          eighth at a 0.225 um pitch (egress pipe 0 from
+                          x = 2.268 to 47.052 um, 7 from 317.388 to
+                          362.172 um)
+West pins                 M4 at x = 0.042 um, 170 from y = 2.556 to 143.244 um
+East edge                 no pins
+Supply pins               VDD and VSS on M9, as B0's grid at a 16.2 um pitch
+========================= =====================================================
+
+The pins keep B0's order along each edge, but every north and south pin
+moves west with the shorter edge, so the neighbours' wiring must be drawn
+again to the new positions. By group, in order along each edge (``make
+handoff-b0_compact`` checks this table against the views' pin order):
+
+.. pin table begin b0_compact
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Group
+     - Ports, in order
+     - Pins
+     - Layer
+     - First (um)
+     - Last (um)
+   * - north
+     - ingress pipe 0
+     - ``lookup_valid[0]``, ``lookup_group[0:11]``, ``lookup_tag[0:7]``, ``lookup_credit[0]``
+     - 22
+     - M5
+     - 3.180
+     - 46.140
+   * - north
+     - ingress pipe 1
+     - ``lookup_valid[1]``, ``lookup_group[12:23]``, ``lookup_tag[8:15]``, ``lookup_credit[1]``
+     - 22
+     - M5
+     - 48.204
+     - 91.164
+   * - north
+     - ingress pipe 2
+     - ``lookup_valid[2]``, ``lookup_group[24:35]``, ``lookup_tag[16:23]``, ``lookup_credit[2]``
+     - 22
+     - M5
+     - 93.228
+     - 136.188
+   * - north
+     - ingress pipe 3
+     - ``lookup_valid[3]``, ``lookup_group[36:47]``, ``lookup_tag[24:31]``, ``lookup_credit[3]``
+     - 22
+     - M5
+     - 138.252
+     - 181.212
+   * - north
+     - clk
+     - ``clk``
+     - 1
+     - M5
+     - 182.220
+     - 182.220
+   * - north
+     - ingress pipe 4
+     - ``lookup_valid[4]``, ``lookup_group[48:59]``, ``lookup_tag[32:39]``, ``lookup_credit[4]``
+     - 22
+     - M5
+     - 183.228
+     - 226.236
+   * - north
+     - ingress pipe 5
+     - ``lookup_valid[5]``, ``lookup_group[60:71]``, ``lookup_tag[40:47]``, ``lookup_credit[5]``
+     - 22
+     - M5
+     - 228.252
+     - 271.212
+   * - north
+     - ingress pipe 6
+     - ``lookup_valid[6]``, ``lookup_group[72:83]``, ``lookup_tag[48:55]``, ``lookup_credit[6]``
+     - 22
+     - M5
+     - 273.276
+     - 316.236
+   * - north
+     - ingress pipe 7
+     - ``lookup_valid[7]``, ``lookup_group[84:95]``, ``lookup_tag[56:63]``, ``lookup_credit[7]``
+     - 22
+     - M5
+     - 318.300
+     - 361.260
+   * - west
+     - configuration in
+     - ``config_in_data[0:63]``, ``config_in_last``, ``config_in_ready``, ``config_in_start``, ``config_in_valid``
+     - 68
+     - M4
+     - 143.244
+     - 87.468
+   * - west
+     - configuration out
+     - ``config_out_data[0:63]``, ``config_out_last``, ``config_out_ready``, ``config_out_start``, ``config_out_valid``
+     - 68
+     - M4
+     - 86.652
+     - 30.876
+   * - west
+     - reset
+     - ``rst_n``
+     - 1
+     - M4
+     - 30.060
+     - 30.060
+   * - west
+     - scan
+     - ``scan_en``, ``scan_in[0:15]``, ``scan_out[0:15]``
+     - 33
+     - M4
+     - 29.196
+     - 2.556
+   * - south
+     - egress pipe 0
+     - ``egress_valid[0:7]``, ``egress_tag[0:63]``, ``egress_ports[0:127]``
+     - 200
+     - M5
+     - 2.268
+     - 47.052
+   * - south
+     - egress pipe 1
+     - ``egress_valid[8:15]``, ``egress_tag[64:127]``, ``egress_ports[128:255]``
+     - 200
+     - M5
+     - 47.292
+     - 92.076
+   * - south
+     - egress pipe 2
+     - ``egress_valid[16:23]``, ``egress_tag[128:191]``, ``egress_ports[256:383]``
+     - 200
+     - M5
+     - 92.316
+     - 137.100
+   * - south
+     - egress pipe 3
+     - ``egress_valid[24:31]``, ``egress_tag[192:255]``, ``egress_ports[384:511]``
+     - 200
+     - M5
+     - 137.340
+     - 182.124
+   * - south
+     - egress pipe 4
+     - ``egress_valid[32:39]``, ``egress_tag[256:319]``, ``egress_ports[512:639]``
+     - 200
+     - M5
+     - 182.316
+     - 227.148
+   * - south
+     - egress pipe 5
+     - ``egress_valid[40:47]``, ``egress_tag[320:383]``, ``egress_ports[640:767]``
+     - 200
+     - M5
+     - 227.340
+     - 272.124
+   * - south
+     - egress pipe 6
+     - ``egress_valid[48:55]``, ``egress_tag[384:447]``, ``egress_ports[768:895]``
+     - 200
+     - M5
+     - 272.364
+     - 317.148
+   * - south
+     - egress pipe 7
+     - ``egress_valid[56:63]``, ``egress_tag[448:511]``, ``egress_ports[896:1023]``
+     - 200
+     - M5
+     - 317.388
+     - 362.172
+
+.. pin table end b0_compact
+
+The scan chains are the layout's own, as in the power and area layout.
+
+=============================== ================ ================
+Figure                          B0 (run 15)      Derivative (run 54)
+=============================== ================ ================
+Setup slack, func, SS           +73.1 ps         +97.9 ps
+Hold slack, FF                  +13.3 ps         +20.2 ps
+Port register skew, SS          39.6 ps          38.5 ps
+Clock insertion, SS / TT / FF   314.3 / 235.6 /  277.4 / 205.6 /
+                                191.8 ps         165.3 ps
+Power at the workload           81.0 mW          79.2 mW
+Static IR drop                  1.13%            1.44%
+Standard cell area              7,611.9 um2      7,019.3 um2
+=============================== ================ ================
+
+The egress registers under the south pins are clocked a little after the
+mean register arrival that the output budgets count from (about 8 ps at SS
+and 2 ps at FF on average), by the size of their own leaf buffers, so only
+73 outputs carry a hold cell, against 796 in run 40.
+The new level's insertion figures are ``make handoff-b0_compact``'s
+measurements, and the others are sign-off's.
+
 Views and how to rebuild them
 -----------------------------
 
@@ -591,12 +818,19 @@ sees with the views:
      - +39.5 / +27.5 / +13.0 ps
      - +20.4 ps (run 40)
      - ``make handoff-b0_lp``
+   * - Derivative outline
+     - build/handoff/b0_compact, from build/b0_compact/pnr/final.odb
+     - the router's extraction, one session a corner, SPEF from SS
+     - +43.0 / +27.6 / +9.6 ps
+     - +20.2 ps (run 54)
+     - ``make handoff-b0_compact``
 
 A0's, B0's and the grade's read-back figures are those of release 1.1's
 build, and ``make handoff`` on the project's build prints the same; the new
 layout's are ``make handoff-b0_lp``'s on run 40's layout. ``make handoff`` in
 release 1.2's checkout (commit 66dfc6f, after runs 41 to 44) printed the same
-figures for all four. The layout session's own figure at
+figures for all four. The derivative outline's are ``make
+handoff-b0_compact``'s on run 54's layout. The layout session's own figure at
 FF is within 0.1 ps of each.
 
 The read-back sits about 10 ps under sign-off at FF, on the same layout,

@@ -806,3 +806,16 @@ the placer's repair buffers, and the clock offset adds about 80 leaf
 buffers. Against that, the crossbar's wires are 15% shorter and the
 output padding should go. Power is the tight goal again, and it is
 judged on each run's cell mix at global route before the sign-off run.
+
+The outcome is in runs/09_b0_compact.rst. The row, the channel rows and the
+seeds came out as planned: every bank's registers sit within 5 um of its
+SRAM's pin edge, every egress place's under its pins, and the lanes' stored
+lookups under their pipes' pins (run 54). Two things went otherwise. The
+taps had no room on the centre line in the narrow channels once the seeds
+and the trunk's drivers were in, so they are held there as the drivers are.
+And a buffer on every egress leaf net cost 0.40 mW, which took run 52 over
+the power goal, so the egress registers' own leaf buffers are sized
+instead. No smaller than BUFx3 (clock slew), they clock the egress
+registers only about 8 ps (SS) and 2 ps (FF) after the mean, and 73 outputs
+keep a hold cell, against 796 in run 40.
+

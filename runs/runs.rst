@@ -6,12 +6,15 @@ corner (0.63 V, 100 C) in ps, and hold is at FF for the sign-off runs.
 Placement runs use ideal clocks and estimated wires, so their hold figure is
 only a first look. Overflow is global routing's, in tracks, and DRC counts
 the markers beyond those that stock blocks show. runs/signoff.csv holds the
-figures that sign-off recorded for runs 12, 15, 21 and 40. Runs 18 to 21 are the
+figures that sign-off recorded for runs 12, 15, 21, 40 and 54. Runs 18 to 21 are the
 1.0 GHz grade of B0, timed at 1.0 ns; their global-route figures are in
 runs/07_grade_1ghz.rst. Runs 25 to 40 are the new layout of B0 for power and
 area, and runs 41 to 44 are release 1.2; the rows here are the runs that decided something, flow figures for the
 trials (setup at SS and hold at FF on global route or on the routed
-database), and every trial is in runs/08_b0_power_area.rst. Each record is in the file named in
+database), and every trial is in runs/08_b0_power_area.rst. Runs 45 to 54
+are B0 in the derivative outline (runs/09_b0_compact.rst), with flow
+figures for the trials in the same way. Runs 45 to 48 ran on the files that
+were then committed as 33ea5de, with the settings that their rows name. Each record is in the file named in
 the last column.
 
 .. list-table::
@@ -397,3 +400,103 @@ the last column.
      - 0
      - 6,941 in cells
      - :doc:`08_b0_power_area`
+   * - 45
+     - 33ea5de
+     - derivative trial, routed (flow), SRAM pairs 0.02 um apart
+     - +108.8
+     - 0
+     - +13.6
+     - 15
+     - 7
+     - n/a
+     - :doc:`09_b0_compact`
+   * - 46
+     - 33ea5de
+     - derivative trial, global route, pairs apart, egress offset 15/8
+     - +38.6
+     - 0
+     - +20.1
+     - 12
+     - n/a
+     - n/a
+     - :doc:`09_b0_compact`
+   * - 47
+     - 33ea5de
+     - derivative trial, global route, offset 40/25
+     - +18.1
+     - 0
+     - +19.9
+     - 10
+     - n/a
+     - n/a
+     - :doc:`09_b0_compact`
+   * - 48
+     - 33ea5de
+     - derivative trial, global route, offset 36/22
+     - +51.5
+     - 0
+     - +19.3
+     - 7
+     - n/a
+     - n/a
+     - :doc:`09_b0_compact`
+   * - 49
+     - 33ea5de
+     - derivative sign-off (GDS), own tree check FAIL
+     - +122.1
+     - 0
+     - +18.5
+     - 18
+     - 0
+     - 6,902 in cells
+     - :doc:`09_b0_compact`
+   * - 50
+     - 33ea5de
+     - derivative trial, global route, without seeds
+     - +39.1
+     - 0
+     - +20.2
+     - 11
+     - n/a
+     - 6,914 in cells
+     - :doc:`09_b0_compact`
+   * - 51
+     - 33ea5de
+     - derivative trial, routed (flow), centre rows free of seeds
+     - +95.3
+     - 0
+     - +16.1
+     - 17
+     - 0
+     - 6,965 in cells
+     - :doc:`09_b0_compact`
+   * - 52
+     - 29ebfc8
+     - derivative sign-off (GDS), FAIL on the power goal
+     - +84.0
+     - 0
+     - +19.8
+     - 13
+     - 0
+     - 6,983 in cells
+     - :doc:`09_b0_compact`
+   * - 53
+     - 10c1ae5
+     - derivative sign-off (GDS), FAIL on clock slew at TT
+     - +109.4
+     - 0
+     - +20.0
+     - 13
+     - 0
+     - 6,921 in cells
+     - :doc:`09_b0_compact`
+   * - 54
+     - 7124e5c
+     - derivative sign-off with ``--record`` (GDS), SIGNOFF PASS
+     - +97.9
+     - 0
+     - +20.2
+     - 24
+     - 0
+     - 7,019 in cells
+     - :doc:`09_b0_compact`

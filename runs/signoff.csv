@@ -41,6 +41,20 @@ multicast_table_b0_1ghz,setup_slack_ns,0.0262
 multicast_table_b0_1ghz,synth_cells,32775
 multicast_table_b0_1ghz,timed_endpoints,42228
 multicast_table_b0_1ghz,wire_length_um,1.20116e+06
+multicast_table_b0_compact,bench_lookups_per_cycle,5.593
+multicast_table_b0_compact,bench_update_latency_max,14
+multicast_table_b0_compact,cell_area_um2,7019.29
+multicast_table_b0_compact,core_area_um2,50950.6
+multicast_table_b0_compact,die_area_um2,53136.2
+multicast_table_b0_compact,excepted_endpoints,0
+multicast_table_b0_compact,exceptions,2
+multicast_table_b0_compact,hold_slack_ns,0.020183
+multicast_table_b0_compact,period_ns,1.111
+multicast_table_b0_compact,power_mw,79.2437
+multicast_table_b0_compact,setup_slack_ns,0.097863
+multicast_table_b0_compact,synth_cells,32501
+multicast_table_b0_compact,timed_endpoints,42228
+multicast_table_b0_compact,wire_length_um,1.13398e+06
 multicast_table_b0_lp,bench_lookups_per_cycle,5.593
 multicast_table_b0_lp,bench_update_latency_max,14
 multicast_table_b0_lp,cell_area_um2,6940.62
