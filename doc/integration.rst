@@ -17,8 +17,8 @@ signed off too (run 15). B0's 1.0 GHz grade, for the faster part, is signed
 off at 1.0 ns in B0's outline and pins (run 21), and a new layout of B0's
 function for lower power and area is signed off at 900 MHz in the same
 outline and pins (run 40). B0's function in the derivative die, a strip 15%
-shorter at the same height, is laid out at 900 MHz with B0's ports in their
-order (run 54).
+shorter at the same height, is signed off at 900 MHz with B0's ports in
+their order (run 54, in the project's build; it is not yet in a release).
 
 Outline and neighbours
 ----------------------

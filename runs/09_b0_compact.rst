@@ -180,7 +180,8 @@ and failed one check::
 A BUFx2 drives a whole leaf net of about 20 egress registers too slowly.
 The layout of commit 7124e5c keeps at least a BUFx3 on such a leaf net. In
 its flow run its egress registers stand 7.7 ps (SS) and 2.1 ps (FF) after
-the mean on average, 73 outputs need a hold cell, and its hold cells are
+the mean on average (the egress offset below, the mean over their leaf
+nets), 73 outputs need a hold cell, and its hold cells are
 1,130 in all, with 7,019.3 um2 of cells. It was signed off as run 54
 (below).
 
@@ -189,13 +190,12 @@ Figure                           Run 52    Run 53    Run 54
 ================================ ========= ========= =========
 Egress clock cells               78        9 added,  9 added,
                                  added     69 sized  69 sized
-Egress registers after the mean,
-mean of the leaf nets, SS / FF   +30 / +18 +19 / +7  +8 / +2
+Egress offset, SS / FF (ps)      n/a       +19 / +7  +8 / +2
 Hold cells on output ports       3         0         73
 Hold cells                       1,259     1,042     1,130
 Standard-cell area (um2)         6,982.6   6,920.5   7,019.3
-Power at the workload (mW)       79.639    79.148    see below
-Clock slew at TT, worst          passed    67.6 ps   see below
+Power at the workload (mW)       79.639    79.148    79.244
+Clock slew at TT, worst          passed    67.6 ps   46.9 ps
 ================================ ========= ========= =========
 
 Run 54: the layout that was signed off
