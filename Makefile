@@ -79,17 +79,18 @@ B0_CHECKS = PNR_DIR=$(B0_PNR_DIR) SCAN_NETLIST=$(B0_PNR_DIR)/final.v VT_LAYOUT=$
 SIGNOFF_ARGS ?=
 SIGNOFF_LOGS := $(BUILD)/signoff_logs
 
-# Sign-off runs in three lanes side by side, A0 then B0, the grade then the power and area layout, and the
-# derivative outline, each level's verdict and checks in a log of its own; the logs are printed in that order
-# once every lane ends.
+# Sign-off runs in two lanes side by side, A0 then B0 then the derivative outline, and the grade then the power
+# and area layout, each level's verdict and checks in a log of its own; the logs are printed in that order once
+# both lanes end. A third lane does not fit in 47 GB: the first release 1.3 attempt ran the derivative in a lane
+# of its own, and the kernel's out-of-memory killer stopped A0's sign-off, three sign-offs then holding 6 to 9 GB each.
 signoff: pnr-layout $(PNR_DIR)/place.v b0-synth b0-layout g1-design g1-layout lp-layout cp-layout
 	@mkdir -p $(SIGNOFF_LOGS); rm -f $(SIGNOFF_LOGS)/*.log $(SIGNOFF_LOGS)/*.status
 	@$(MAKE) --no-print-directory release-check > $(SIGNOFF_LOGS)/digests.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/digests.status
 	@{ $(MAKE) --no-print-directory signoff-a0 > $(SIGNOFF_LOGS)/a0.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/a0.status; \
-	   $(MAKE) --no-print-directory signoff-b0 > $(SIGNOFF_LOGS)/b0.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/b0.status; } & \
+	   $(MAKE) --no-print-directory signoff-b0 > $(SIGNOFF_LOGS)/b0.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/b0.status; \
+	   $(MAKE) --no-print-directory signoff-cp > $(SIGNOFF_LOGS)/cp.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/cp.status; } & \
 	 { $(MAKE) --no-print-directory signoff-g1 > $(SIGNOFF_LOGS)/g1.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/g1.status; \
 	   $(MAKE) --no-print-directory signoff-lp > $(SIGNOFF_LOGS)/lp.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/lp.status; } & \
-	 { $(MAKE) --no-print-directory signoff-cp > $(SIGNOFF_LOGS)/cp.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/cp.status; } & \
 	 wait; status=0; \
 	 for level in digests a0 b0 g1 lp cp; do \
 	   cat $(SIGNOFF_LOGS)/$$level.log; \
