@@ -11,6 +11,10 @@ b0_inputs_eco       = flow/eco.tcl flow/eco_settings.tcl flow/corners.tcl flow/c
                       $(PNR_DIR)/final.stamp
 b0_inputs_eco_route = flow/eco_route.tcl flow/eco_settings.tcl flow/corners.tcl $(PNR_SDC) $(B0_PNR_DIR)/eco.stamp
 b0_inputs_final     = flow/final.tcl flow/corners.tcl flow/clock_report.tcl $(PNR_SDC) $(B0_PNR_DIR)/eco_route.stamp
+# the database that each stage saves: the routing stage saves route.odb, which the final stage reads
+b0_db_eco       = eco
+b0_db_eco_route = route
+b0_db_final     = final
 
 .PHONY: b0-layout b0-force b0-gds b0-picture $(addprefix b0-pnr-,$(subst _,-,$(b0_stages)))
 
@@ -23,7 +27,7 @@ $(foreach stage,$(b0_stages),$(eval b0-pnr-$(subst _,-,$(stage)): $(B0_PNR_DIR)/
 $(B0_PNR_DIR)/%.stamp: b0-force
 	@mkdir -p $(B0_PNR_DIR)/logs
 	@sum=$$( { cat $(pnr_shared) $(b0_inputs_$*); echo '$(b0_command)'; } | sha256sum | cut -d' ' -f1 ); \
-	if [ -f $@ ] && [ "$$(cat $@)" = "$$sum" ] && [ -f $(B0_PNR_DIR)/$*.odb ]; then \
+	if [ -f $@ ] && [ "$$(cat $@)" = "$$sum" ] && [ -f $(B0_PNR_DIR)/$(b0_db_$*).odb ]; then \
 	  echo "b0 $*: inputs unchanged"; \
 	else \
 	  rm -f $@; start=$$(date +%s); echo "b0 $*: running, log in $(B0_PNR_DIR)/logs/$*.log"; \
