@@ -18,7 +18,8 @@ off at 1.0 ns in B0's outline and pins (run 21), and a new layout of B0's
 function for lower power and area is signed off at 900 MHz in the same
 outline and pins (run 40). B0's function in the derivative die, a strip 15%
 shorter at the same height, is signed off at 900 MHz with B0's ports in
-their order (run 54, in the project's build; it is not yet in a release).
+their order (run 54, and again with the release bars in release 1.3, run
+59).
 
 Outline and neighbours
 ----------------------
@@ -830,7 +831,9 @@ build, and ``make handoff`` on the project's build prints the same; the new
 layout's are ``make handoff-b0_lp``'s on run 40's layout. ``make handoff`` in
 release 1.2's checkout (commit 66dfc6f, after runs 41 to 44) printed the same
 figures for all four. The derivative outline's are ``make
-handoff-b0_compact``'s on run 54's layout. The layout session's own figure at
+handoff-b0_compact``'s on run 54's layout, and ``make handoff`` in release
+1.3's checkout (commit 93b04fd, after runs 55 to 59) printed the same
+figures for all five. The layout session's own figure at
 FF is within 0.1 ps of each.
 
 The read-back sits about 10 ps under sign-off at FF, on the same layout,

@@ -1,6 +1,143 @@
 Releases
 ========
 
+Release 1.3
+-----------
+
+Release 1.3 adds stepping B0 in the derivative outline (level
+``multicast_table_b0_compact``) to release 1.2's four designs. It is B0's
+RTL as released, implemented again in full at 900 MHz for the derivative
+die, whose strip keeps B0's height of 145.80 um and is 15% shorter
+(364.446 x 145.80 um), with B0's ports in their order on each edge and
+nothing on the east edge, the SRAM row designed again with the pairs back
+to back, and the bank, lane and egress registers seeded beside their SRAMs
+and under their pins (doc/plan.rst, B0 in the derivative outline;
+runs/09_b0_compact.rst). No RTL, constraint or floorplan of the four earlier
+designs was changed.
+
+All five were signed off from a clean checkout of commit 93b04fd by ``make
+signoff SIGNOFF_ARGS=--release``, which rebuilt A0 to GDS, B0 by its patch
+on A0's database, and the grade, the new layout and the derivative outline
+by their own synthesis and layout; compared the four released layouts' DEF
+and netlist files with runs/release.sha256 (all eight OK); ran the five
+sign-offs with the release bars in two lanes; proved the routed netlists of
+B0, the new layout and the derivative outline equal to B0's RTL
+(EQUIVALENT, with the scan enable low); and ran the own checks on all five
+routed designs (runs 55 to 59, 173 minutes from the checkout to the last
+verdict, with ``make handoff`` for four of the designs running beside the
+sign-offs of B0 and the derivative). The
+checkout stood beside the locked copy, so sign-off's lock check ran and
+passed on each level. Every own check passed on all five, the derivative's
+floorplan check with B0's pin order on each edge, and ``make handoff`` then
+wrote and read back the views of all five (``handoff-check`` PASS for a0,
+b0, b0_1ghz, b0_lp and b0_compact).
+
+========== ==================================== ================================
+Design     What it is                           Verdict
+========== ==================================== ================================
+A0         the first stepping, RTL frozen at    SIGNOFF PASS, 29 passed, with the
+           e271ce3                              release bars (run 55)
+B0         A0 with the bounded-update rule, by  SIGNOFF PASS, 30 passed, with the
+           ECO on A0's routed database          release bars (run 56)
+B0 1.0 GHz B0's RTL in full at 1.0 ns, dropped  SIGNOFF PASS, 30 passed, with the
+           into B0's place                      release bars (run 57)
+B0, new    B0's RTL in full at 900 MHz for      SIGNOFF PASS, 30 passed, with the
+layout     power and area, dropped into B0's    release bars (run 58)
+           place
+B0,        B0's RTL in full at 900 MHz in the   SIGNOFF PASS, 30 passed, with the
+derivative derivative die, 15% shorter           release bars (run 59)
+outline
+========== ==================================== ================================
+
+The record check passed on each level (16 of 16 figures), and the 14
+figures of each level in runs/signoff.csv (runs 12, 15, 21, 40 and 54) came
+out the same to the digits recorded. The DEF and netlist files of the
+first four were those of runs/release.sha256, written by release 1.2's
+checkout. The derivative's DEF and netlist files were the same, byte for
+byte, as run 54's in the project's build, and its GDS was equal to run
+54's but for the writer's dates (scripts/gds_compare.py). ``make
+release-digests`` in the release checkout then added the derivative's two
+digests to runs/release.sha256; the other eight lines are unchanged.
+
+A first attempt, from a clean checkout of commit 3d29f90, ran the
+derivative's sign-off in a third lane beside the other two. A0's sign-off
+was stopped by the kernel's out-of-memory killer after its grid group
+(three sign-offs held 6 to 9 GB each on the 47 GB machine), and the attempt
+was stopped with no verdict. Commit 93b04fd moves the derivative's sign-off
+behind B0's in the first lane; with two lanes the memory in use peaked at
+36 GB. Before that, release 1.3 had been started once from commit 7124e5c
+with ``--record`` as well, which sign-off refuses together with
+``--release``; the record was then made in the project's build (run 54).
+
+The commits after 93b04fd change documents and one make rule: B0's patch
+routing stage is now judged by the database that it saves, so that ``make``
+no longer reruns it when nothing changed. The project's build printed
+"inputs unchanged" for every stage of A0 and B0 with the new rule.
+
+The derivative outline's figures (run 54, the same in run 59), against B0's
+(run 15) and the new layout's (run 40):
+
+========================================= ============= ============= =============
+Figure                                    B0            New layout    Derivative
+========================================= ============= ============= =============
+Die (um)                                  428.76 x      428.76 x      364.446 x
+                                          145.80        145.80        145.80
+Die area (derivative's goal 53,140 um2)   62,513 um2    62,513 um2    53,136 um2
+Utilization after layout                  50.1%         49.4%         57.9%
+Setup slack, func, SS                     +73.1 ps      +84.5 ps      +97.9 ps
+Hold slack, FF                            +13.3 ps      +20.4 ps      +20.2 ps
+Issue loop slack, SS, sign-off            +73.1 ps      +84.5 ps      +130.0 ps
+Issue loop slack, own check (final)       +94.5 ps      +96.8 ps      +177.4 ps
+Port register skew, SS (limit 55 ps)      39.6 ps       44.0 ps       38.5 ps
+Power at the workload (goal 79.5)         80.96 mW      79.31 mW      79.24 mW
+Standard cell area (goal 7,150)           7,611.9 um2   6,940.6 um2   7,019.3 um2
+Placed cells                              53,883        46,527        48,942
+Hold cells                                8,346         1,746         1,130
+Hold cells on output ports                394           796           73
+Static IR drop                            1.13%         1.01%         1.44%
+SLVT share                                1.5%          0.4%          1.1%
+Wire length                               1.18 m        1.18 m        1.13 m
+========================================= ============= ============= =============
+
+The derivative's core is 360.13 x 141.48 um; its cells and SRAMs fill
+54.2% of it at the start (``make cp-check``, core_size, on run 59's
+layout) and 57.9% after layout (runs/09_b0_compact.rst). Power by group
+in run 54 (``scripts/power_groups.py``): SRAMs 65.79 mW, clock tree 2.94, clock gates 0.13, registers 5.52, hold
+cells 0.17, other buffers and inverters 2.54, combinational logic 2.17.
+The unit distances (``make unit-distances``, mean / worst of each unit's
+registers from its SRAM or pins) are 1.6 / 4.6 um for the banks, 15.7 /
+199.4 um for the lanes and 3.8 / 5.3 um for the egress places, against
+38.5 / 173.2, 53.4 / 236.7 and 14.6 / 98.1 um in run 40. The hand-off
+read-back of the release checkout's derivative views reads hold of +43.0,
++27.6 and +9.6 ps at SS, TT and FF (doc/integration.rst).
+
+What stays open in 1.3
+~~~~~~~~~~~~~~~~~~~~~~
+
+No limit of the specification is missed, no check is waived, and
+signoff/pending and tb/pending list nothing. Release 1.2's points stand for
+its four designs. For the derivative outline:
+
+* Its goals hold by small margins: power by 0.26 mW (79.24 of 79.5 mW, 65.8
+  mW of it the SRAMs' on their typical-only view), cell area by 131 um2 and
+  die area by 4 um2. Its buffers, inverters and logic draw about 0.75 mW
+  more than run 40's, because the banks and egress places sit where the
+  data flow puts them and the crossbar and broadcast nets cross the row;
+  its shorter clock tree pays for that. Buffer trees planned from the data
+  flow and register copies near the banks were not built.
+* 73 output ports keep a hold cell: the egress registers are clocked only
+  about 8 ps (SS) and 2 ps (FF) after the mean, since their leaf buffers keep
+  at least a BUFx3 for clock slew. A buffer on every egress leaf net took
+  them to none but cost 0.40 mW (run 52).
+* The update engine's registers sit 93 um from the configuration pins on
+  average, because its sequencer stays beside the switches.
+* Hold cells on logic inputs came out between 73 and 667 in runs 49 to 54,
+  with no traced cause.
+* The hand-off read-back keeps +9.6 ps of hold at FF, against +20.2 ps at
+  sign-off, mostly because the hand-off SDC drives no input.
+* B0's open points carry over, since the function is B0's.
+
+
 Release 1.2
 -----------
 

@@ -327,3 +327,27 @@ placer's repair), against the clock tree's 0.66 mW saving over run 40.
 Lookups per cycle 5.593 (at least 5.5), worst update latency 14 cycles (at
 most 16).
 
+
+Run 59: release 1.3
+-------------------
+
+A clean checkout of commit 93b04fd, beside the locked copy, ran ``make
+signoff SIGNOFF_ARGS=--release``. It built this level's DEF and netlist
+byte for byte the same as run 54's (DEF sha256 9ac5cb19..., netlist
+c599b4d0...), and its GDS equal to run 54's but for the writer's dates
+(``scripts/gds_compare.py``)::
+
+  SIGNOFF PASS multicast_table_b0_compact: 30 passed; not applicable: antenna,
+  rebuilt, levels, faults
+
+The count is one higher than run 54's because the record check, not
+applicable while the level had no recorded figures, ran here and passed
+(16 of 16); the 14 recorded figures came out the same to the digits that
+runs/signoff.csv holds. In the same lane the routed netlist was proved equal
+to B0's RTL (EQUIVALENT), and the own checks passed: every floorplan item
+with B0's pin order on each edge, scan shift through all 16 chains, reset,
+latency, SLVT 1.1%, port register skew, the tree with all eight taps on the
+centre line, and the loop at +177.4 ps. ``make handoff-b0_compact`` in that
+checkout read back hold of +43.0, +27.6 and +9.6 ps at SS, TT and FF, as on
+run 54. ``make release-digests`` there added the level's two digests to
+runs/release.sha256 (doc/release.rst, Release 1.3).

@@ -13,7 +13,9 @@ area, and runs 41 to 44 are release 1.2; the rows here are the runs that decided
 trials (setup at SS and hold at FF on global route or on the routed
 database), and every trial is in runs/08_b0_power_area.rst. Runs 45 to 54
 are B0 in the derivative outline (runs/09_b0_compact.rst), with flow
-figures for the trials in the same way. Runs 45 to 48 ran on the files that
+figures for the trials in the same way. Runs 55 to 59 are release 1.3 (doc/release.rst), on
+the same files as runs 12, 15, 21, 40 and 54, whose overflow and area they
+repeat. Runs 45 to 48 ran on the files that
 were then committed as 33ea5de, with the settings that their rows name. Each record is in the file named in
 the last column.
 
@@ -493,6 +495,56 @@ the last column.
    * - 54
      - 7124e5c
      - derivative sign-off with ``--record`` (GDS), SIGNOFF PASS
+     - +97.9
+     - 0
+     - +20.2
+     - 24
+     - 0
+     - 7,019 in cells
+     - :doc:`09_b0_compact`
+   * - 55
+     - 93b04fd
+     - A0 release 1.3 sign-off (GDS)
+     - +134
+     - 0
+     - +13.6
+     - 28
+     - 0
+     - 30,030
+     - :doc:`08_b0_power_area`
+   * - 56
+     - 93b04fd
+     - B0 release 1.3 sign-off (GDS)
+     - +73.1
+     - 0
+     - +13.3
+     - n/a
+     - 0
+     - 30,084
+     - :doc:`08_b0_power_area`
+   * - 57
+     - 93b04fd
+     - grade release 1.3 sign-off (GDS)
+     - +26.2
+     - 0
+     - +14.8
+     - 25
+     - 0
+     - 29,934
+     - :doc:`08_b0_power_area`
+   * - 58
+     - 93b04fd
+     - new layout release 1.3 sign-off (GDS)
+     - +84.5
+     - 0
+     - +20.4
+     - 44
+     - 0
+     - 6,941 in cells
+     - :doc:`08_b0_power_area`
+   * - 59
+     - 93b04fd
+     - derivative release 1.3 sign-off (GDS)
      - +97.9
      - 0
      - +20.2
