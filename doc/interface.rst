@@ -109,6 +109,10 @@ were not granted ask again in the next cycle.
 
 Stepping B0 adds one rule: an update access that has waited 4 cycles is
 granted ahead of any lane, and ``ptr`` holds. Stepping A0 has no such rule.
+Stepping C0 keeps B0's rule with a threshold of 1 to 7 cycles in place of the
+fixed 4, set by the AGE command (see Update age threshold). In functional
+mode (``scan_en`` low) C0 after reset behaves as B0 in every cycle until an
+AGE command is sent. Its scan chains are not B0's (see Scan).
 
 Credits
 ~~~~~~~
@@ -146,8 +150,8 @@ Command header (first beat)
 Bits       Field   Meaning
 ========== ======= =========================================================
 7:0        seq     sequence number, returned in the response
-11:8       opcode  1 JOIN, 2 LEAVE, 3 WRITE, 4 READ
-27:16      group   group ID
+11:8       opcode  1 JOIN, 2 LEAVE, 3 WRITE, 4 READ, 5 AGE (C0 only)
+27:16      group   group ID; for AGE, bits 19:16 carry the threshold
 38:32      port    port number for JOIN and LEAVE
 others             ignored
 ========== ======= =========================================================
@@ -159,6 +163,7 @@ JOIN     1       set bit ``port`` of the group's bitmap
 LEAVE    1       clear bit ``port`` of the group's bitmap
 WRITE    3       replace the bitmap with beat 2 (ports 63:0) and beat 3 (ports 127:64)
 READ     1       return the bitmap
+AGE      1       set the update age threshold (C0 only)
 ======== ======= ============================================================
 
 Response header (first beat)
@@ -168,16 +173,19 @@ Bits       Field   Meaning
 ========== ======= =========================================================
 7:0        seq     the command's sequence number
 11:8       opcode  the command's opcode field, as received
-15:12      status  0 OK, 1 unknown opcode, 2 wrong length, 3 invalid group
-27:16      group   the command's group field
+15:12      status  0 OK, 1 unknown opcode, 2 wrong length, 3 invalid group,
+                   4 invalid threshold (C0 only)
+27:16      group   the command's group field; for AGE, bits 19:16 return the
+                   threshold in effect
 38:32      port    the command's port field
 others             zero
 ========== ======= =========================================================
 
 Every response is the header alone, except a READ with status OK, which has
 three beats: the header, then ports 63:0, then ports 127:64. The status is
-chosen in this order: unknown opcode, wrong length, invalid group. A command with
-a non-zero status changes nothing.
+chosen in this order: unknown opcode, wrong length, invalid threshold, invalid
+group. A command with a non-zero status changes nothing. A0 and B0 answer
+opcode 5 as unknown (status 1).
 
 While ``config_out_valid`` is low, ``config_out_start``, ``config_out_last``
 and ``config_out_data`` hold their last values. ``config_out_start`` and
@@ -271,6 +279,7 @@ JOIN       cycle r+1 (the read's grant is r)       the old row
 LEAVE      cycle r+1                               the old row
 WRITE      cycle p                                 the old row
 READ       no change                               
+AGE        no change to any row                    
 ========== ======================================= ===========================
 
 Between the read and the write-back the SRAM still holds the old row, so the
@@ -291,6 +300,8 @@ Other meetings
 * Commands back to back can't overlap, because ready stays low while a command
   is in progress. Their order is the order of their packets.
 * A READ changes nothing, so lookups during it see the row as it is.
+* In C0 the update wins once it has waited the threshold, and an AGE command
+  meets no lookup, because it uses no bank.
 
 Update latency
 ~~~~~~~~~~~~~~
@@ -306,6 +317,84 @@ back-pressured meanwhile. B0 bounds it: the read asks in 2 and waits to 5, is
 granted in 6, the write-back asks in 7 and waits to 10, is granted in 11, the
 row is written in 12 and the acknowledge is presented in 14. The B0 bound is 16
 cycles. A READ under the same load is answered from cycle 9.
+
+In C0, with lookups asking the bank in every cycle and a threshold of T, the
+read of a JOIN or LEAVE is granted in 2+T and its write-back in 3+2T, so the
+acknowledge comes in 6+2T. A WRITE whose beats are taken in 0, 2 and 4 has its
+write-back granted in 7+T and is acknowledged in 10+T, and a READ is answered
+from 5+T. The worst latency is the larger of the first two, and at 4 it is
+B0's 14. Like B0's 14, these figures hold for packets whose beats come at the
+fastest rate. A WRITE whose source slows its beats down is later by the
+delay.
+
+========= ===== ===== ===== ===== ===== ===== =====
+Threshold 1     2     3     4     5     6     7
+========= ===== ===== ===== ===== ===== ===== =====
+JOIN      8     10    12    14    16    18    20
+WRITE     11    12    13    14    15    16    17
+READ      6     7     8     9     10    11    12
+Bound     11    12    13    14    16    18    20
+========= ===== ===== ===== ===== ===== ===== =====
+
+The last row is C0's worst latency. Thresholds 1 to 5 meet the 16-cycle
+limit, 5 exactly. Thresholds 6 and 7 do not: they give 18 and 20 cycles, and
+software that sets them trades the limit for more of the bank's slots left to
+lookups. A JOIN or LEAVE takes two lookup slots at any threshold, and a WRITE
+or READ one.
+
+An update access also delays lookups at its bank, and B0's rule already lets
+a lookup that meets no other lookup leave one cycle late. A lane alone at a
+bank that presents lookups in cycles 0, 1 and 2, with a JOIN to that bank
+taken in 0, sees them granted in 2, 4 and 6 at threshold 1 (the read takes 3
+and the write-back 5), so the third leaves 8 cycles after it was presented.
+At threshold 4 a lane streaming one lookup per cycle first sees this with its
+ninth lookup, and at 7 with its fifteenth. The requirement's lookup latency
+of 7 cycles holds without a bank conflict, and this specification counts an
+update access at the lookup's bank as a conflict. The requirements do not say
+whether it is one, so this reading stays an open point.
+
+Update age threshold
+--------------------
+
+Stepping C0 holds the aging threshold of every bank in one 3-bit register,
+``threshold``, which reset sets to 4. An update access is granted ahead of the
+lanes once it has waited ``threshold`` cycles. The AGE command sets it.
+
+======= ===== ======================================== ==========================
+Opcode  Beats Command fields                           Response
+======= ===== ======================================== ==========================
+AGE (5) 1     seq, opcode, threshold in bits 19:16;    one beat: seq, opcode,
+              bits 27:20 and 38:32 are echoed, the     status, the threshold in
+              rest ignored                             effect in bits 19:16
+======= ===== ======================================== ==========================
+
+=================================== ======= ==============================================
+Case                                Status  Effect
+=================================== ======= ==============================================
+threshold 1 to 7 in one beat        0       the register takes it, the response returns it
+threshold 0 or 8 to 15 in one beat  4       none, the response returns the old threshold
+more than one beat, or cut short    2       none, the response returns the old threshold
+by a start beat
+=================================== ======= ==============================================
+
+An AGE whose packet ends in cycle p is checked in p, and the register holds
+the new value from cycle p+1, which is also the first cycle of its response.
+An access that waits in p+1 or later is compared with the new value. AGE
+uses no bank, so it meets no lookup and changes no row.
+
+No update access can be waiting when an AGE is checked, because the engine
+runs one command at a time and takes no beat while a command is in progress.
+An AGE sent while a JOIN waits at a saturated bank is held at ``config_in``
+until the JOIN's acknowledge has been taken, and the JOIN keeps the threshold
+that was in effect when it started.
+
+A reset sets the register to 4 at the end of each cycle from t+1 to u,
+whatever AGE came before it, and the reset has priority over an AGE checked
+in t+1. Software therefore sends AGE again after every reset.
+An AGE whose packet would end in t+1 is dropped with no response, like any
+command in progress. One that ended in t or earlier may still have its
+response taken in t+1 (see Reset), and its value is lost all the same. The
+first access after reset ages against 4.
 
 Reset
 -----
@@ -329,13 +418,14 @@ cycle after it in which ``rst_n`` is high.
   drops a response that has no last beat before the next start beat.
 * A reset drops every queued and in-flight lookup and the command in progress,
   with its response. The SRAM contents are kept. A write-back granted in cycle
-  t or earlier is written, one granted later is not.
+  t or earlier is written, one granted later is not. In C0 the update age
+  threshold returns to 4 (see Update age threshold).
 * The parser hunts after reset, so the rest of a packet that was cut off is
   discarded until the next start beat.
 
 The ingress pipes' credit counters go back to 8 with the same reset, so no
 credit is lost. Software treats every command without a response as not done
-and sends it again. JOIN, LEAVE and WRITE can be repeated safely.
+and sends it again. JOIN, LEAVE, WRITE and AGE can be repeated safely.
 
 Scan
 ----
@@ -344,3 +434,5 @@ Scan
 to ``scan_out[k]`` on the rising edge of ``clk`` at up to 100 MHz. The chains
 invert between some stages (the kit's scan flop has only an inverting output).
 In functional mode ``scan_en`` is held low and ``scan_in`` is ignored.
+B0's three added flops lengthen three chains by one, and C0's four lengthen
+four other chains by one, so the chains of B0 and C0 are not the same.

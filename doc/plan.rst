@@ -819,3 +819,125 @@ instead. No smaller than BUFx3 (clock slew), they clock the egress
 registers only about 8 ps (SS) and 2 ps (FF) after the mean, and 73 outputs
 keep a hold cell, against 796 in run 40.
 
+
+Stepping C0: a programmable age threshold
+-----------------------------------------
+
+C0 lets software set B0's aging threshold. The customers want it both ways:
+one wants joins to finish sooner, another wants a hot bank to keep more of
+its slots for lookups. C0 is a functional ECO on B0's routed database, made
+the same way as B0 on A0's, and B0's database stays frozen, so B0 still
+rebuilds to its digests. C0's sources are B0's with two more patches
+(eco/c0_rtl.patch and eco/c0_bench.patch), built in ``build/c0``.
+
+The register and the command
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The engine gets a 3-bit ``threshold`` register, 4 after reset, so C0 after
+reset is B0 in every cycle. The one-beat AGE command (opcode 5) carries the
+new value in bits 19:16 of its header, in the place of the group's low
+nibble. The parser checks it like any packet, and AGE is then done in the
+cycle that its packet ends. It starts no sequencer access and is answered at
+once, in the same way as an error, with status 0 and the threshold in bits
+19:16. A value of 0 or 8 to 15 gets status 4 and leaves the register alone,
+and the response then carries the old threshold. An AGE of more than one
+beat, or one cut short by a start beat, gets status 2 (wrong length ranks
+ahead of a bad value) and changes nothing either. A0 and B0 answer opcode 5
+with status 1, whatever its length. doc/interface.rst has the fields, the cycle from which a new
+value applies and the reset behaviour.
+
+Because the engine takes no beat while a command is in progress, no update
+access can be waiting when an AGE is checked. The threshold therefore never
+changes under a waiting access, and the count of that access is never
+compared with two different values.
+
+Where the compare sits
+~~~~~~~~~~~~~~~~~~~~~~
+
+In B0 the top bit of ``age`` is the urgent flag, so the hold in each switch
+is two gates from a register. A comparator between ``age`` and
+``threshold`` in front of the switches would put three more gates on the
+issue loop, which has only B0's 73.1 ps at sign-off (run 15). We make the
+compare one cycle early instead. A new register ``urgent`` is loaded with
+``age_next >= threshold_next``, the values that both registers are about to
+take, so ``urgent`` equals ``age >= threshold`` in every cycle and the flag
+still comes straight from a register. ``age`` now counts up to 7 instead of
+stopping at 4. In reset ``age_next`` is 0 and ``threshold_next`` is 4, so
+``urgent`` needs no reset term of its own.
+
+The compare sits on the ``age`` register's next-state logic, which already
+ends the long path from the sixteen switches' grant registers through the
+16-input OR of the grants. The compare adds about four gates to it, and in
+the trial below the inputs of ``age[0]`` and ``urgent`` kept 100.8 ps and
+79.2 ps at SS at global route.
+
+Reaching the sixteen switches
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In B0's routed database the flag goes from the ``age[2]`` register through a
+tree of buffers and inverters that repair built, and the same tree also
+feeds the age logic and a scan link. The patch walks that tree from the
+register's output and finds the highest cells whose loads, through buffers
+and inverters, are the sixteen bank hold gates alone (``b0_urgent_*``). In
+B0's database that is one inverter, which drives all sixteen through three
+buffers. Its input moves to the ``urgent`` register with the same polarity,
+so the routed tree to the banks stays as it is, and the register is placed
+beside it. The path to the switches then starts at a register just as in B0,
+with the register's four inverters in front of the subtree gone. The loop's
+worst path in B0 is the hold term from the engine's group registers through
+the bank decode, which C0 does not touch.
+
+The new flops' hold into the switches at FF is the one new risk, because the
+path is now shorter. The patch's hold repair runs on it with the same margin
+as B0's (30 ps), and the switch side of the path is held, so any hold cell
+lands between the register and the subtree. Such a cell would delay all
+sixteen branches and eat into the loop at SS, so the run record lists every
+hold cell that the patch adds with what it drives, and the loop is timed on
+the routed database (``make check-loop``) and at sign-off against run 15.
+
+The new flops join a clock leaf that is already routed. The ``urgent``
+register sits between the engine and the subtree, some tens of microns from
+the other registers of its leaf, so the leaf's wire grows. That moves the
+clock of every register on it by a few picoseconds, and sign-off's frozen
+check holds the rest of the tree as B0 built it. The run record gives the
+leaf's registers and the port register skew before and after.
+
+Response and count
+~~~~~~~~~~~~~~~~~~
+
+An AGE's response goes out through B0's error path, whose response register
+bits 12 to 19 now take the status and the threshold. The patch puts a gate in
+front of each of those eight register inputs, selected when an AGE packet
+ends outside reset, whatever its length. The status bits then read 2 if the
+parser was collecting (a second beat or a start beat ended the packet), else
+4 for a bad value and 0 for a good one. The threshold register's input takes
+the command's value only when a one-beat AGE with a good value ends outside
+reset. ``age[0]`` and ``age[1]`` get a gate in
+front of their inputs that lets the count go on from 4 to 7 where B0's logic
+holds it. ``age[2]`` needs none, because B0's next bit 2 is already right.
+
+Clock, scan and size
+~~~~~~~~~~~~~~~~~~~~
+
+The four new flops hang on the clock leaf net of the ``age`` registers, an
+existing leaf of the engine, and the clock tree is otherwise untouched. Each
+goes into a scan chain of its own after the nearest engine register that
+feeds a scan input directly, leaving out the three chains that B0's age
+registers lengthened, so seven of the 16 chains end one flop longer than the
+rest. Full scan stays full.
+
+The patch is 4 flops and about 65 gates (decode of the AGE packet, the
+threshold's next value, eight response gates, the count's two gates and the
+compare). Repair adds a few slew buffers on the moved nets and hold buffers on
+the new scan links. A trial of the patch stage on B0's database gave 69
+patch cells, 10 repair cells (3 slew buffers and 7 hold buffers, all on the
+new flops' scan inputs or output), no start cell moved or resized, and 118
+nets to route, with +42.7 ps of setup at SS and +22.4 ps of hold at FF at
+global route (B0's own patch stage read +42.8 and +25.9). The goals for C0
+are at most 538 cells moved (1% of B0's 53,883 cells) and an update latency
+of at most 16 cycles at the reset threshold, with 14 at 4 as in B0, and at
+least 5.5 lookups per cycle in the workload at the reset threshold. The bench
+runs the workload at thresholds 1 and 7 too and prints those figures under
+their own names, which carry no goal: at 1 an update takes fewer of the
+bank's cycles in waiting but holds off the lanes sooner, and at 7 the
+reverse, and each JOIN or LEAVE takes two lookup slots at any threshold.
