@@ -7,7 +7,13 @@ specification. The last column names the testbench run (``+test=NAME`` in
 tb/multicast_table_tb.sv), the Murphi model or the flow run that covers it.
 Rows D1 to D7 come from the review of the plan's section on the derivative
 outline, which was written after that level's first two layout runs (45 and
-46) and reviewed before the runs that followed.
+46) and reviewed before the runs that followed. Rows C1 to C9 come from the
+review of the plan's section on stepping C0 and of the specification's
+changes for it, by a reviewer who had no part in them and worked from the
+requirements, C0's list of functions and the plan alone, without the RTL or
+the testbench. Rows R1 to R10 are the cases of that review that showed no
+fault. For C0 the ``+test=NAME`` runs are those of C0's testbench
+(eco/C0.rst).
 
 .. list-table::
    :header-rows: 1
@@ -148,3 +154,105 @@ outline, which was written after that level's first two layout runs (45 and
      - low
      - None: the scan chains are stitched along the leaves before the egress buffers go in, and all of a leaf's egress registers move together. Hold cells on scan inputs were 391 before the offset (run 46) and 389 to 395 with it (runs 47 to 49)
      - Runs 46 to 49
+   * - C1
+     - C0 bound table: thresholds 6 and 7 give 18 and 20 cycles (JOIN at 7: read 9, write-back 17, acknowledge 20; WRITE 17), over the requirement's 16, and the text only said that 4 and below stay within it, while 5 meets it exactly
+     - medium
+     - The specification states that 1 to 5 meet the 16-cycle limit and 6 and 7 do not, with their figures
+     - ``aging`` (saturated JOIN, LEAVE, WRITE and READ at each threshold, latency against the table), bank pipeline model at each threshold
+   * - C2
+     - "Bound" meant both the 16-cycle limit and the worst latency, WRITE was "written back" at its grant, and the WRITE figure holds only for beats at the fastest rate (beats in 0, 2 and 10 give 20 at threshold 4)
+     - low
+     - Wording corrected, the write-back's grant named, and the full-rate condition stated
+     - ``aging``, and the testbench times full-rate packets only (eco/README.rst)
+   * - C3
+     - A lane alone at a bank with lookups in 0, 1 and 2 and a JOIN taken in 0 sees the third lookup leave 8 cycles after it was presented at threshold 1 (the ninth of a stream at 4, the fifteenth at 7), and the specification did not say whether an update access is a bank conflict
+     - medium
+     - The specification describes the case and counts an update access as a bank conflict, and lists that reading as an open point, because the requirements do not say
+     - Model comparison of lookup grants in ``workload`` at 1 and 7 and in ``aging``; no directed test of the three-lookup case
+   * - C4
+     - The plan's AGE loaded the register and selected the response gates on any AGE packet end, so a two-beat or cut-short AGE could set the threshold or answer status 0 or 1 where the specification gives 2
+     - high
+     - The plan names the wrong-length case: the response gates select on any AGE end and give status 2 when the parser was collecting, and the register loads only on a one-beat AGE with a good value
+     - ``aging`` (AGE of two and three beats, AGE cut short by an AGE or a READ, WRITE cut short by an AGE), equivalence of the routed netlist with C0's RTL
+   * - C5
+     - The plan's goals left out the workload at the reset value (at least 5.5 lookups per cycle) and the figures at thresholds 1 and 7
+     - medium
+     - Goals added to the plan, with the reason why 1 and 7 carry no goal
+     - ``workload`` (``lookups_per_cycle``, ``lookups_per_cycle_t1``, ``lookups_per_cycle_t7``)
+   * - C6
+     - "C0 after reset behaves as B0 in every cycle" fails at the scan ports: four chains are one flop longer
+     - low
+     - The claim is limited to functional mode, and the Scan section says which chains B0 and C0 lengthen
+     - ``make c0-checks`` (scan shift through all 16 chains on the routed netlist)
+   * - C7
+     - A hold cell on the urgent flag's net would delay all sixteen branches and the loop at SS, and the plan gave no figure for that leg
+     - medium
+     - The run record lists every cell that the patch and its repair add with what each drives, and times the loop on the routed database and at sign-off
+     - runs/10_eco_c0.rst, ``make check-loop`` on C0, sign-off of C0
+   * - C8
+     - The urgent register placed beside the flag's subtree would stretch its clock leaf and move the clock of every register on it
+     - medium
+     - The four new flops start at the middle of their leaf's registers and are only legalized (the first trial, placed by its logic, grew the leaf from 16.7 x 9.7 um to 80.8 x 57.0 um)
+     - runs/10_eco_c0.rst (leaf extent), sign-off's frozen clock tree, ``make check-clock``
+   * - C9
+     - Editorial: the AGE status rows overlapped for a two-beat AGE with value 0, the threshold's reset was stated three times, a Reset bullet was unwrapped, the table of commands against lookups had no AGE row, and AGE was missing among the commands that can be repeated
+     - low
+     - Corrected in the specification
+     - This document
+   * - R1
+     - AGE while a JOIN waits at a saturated bank (threshold 4): ready is low from 1 to 15, the AGE is taken in 16, applies from 18, and the JOIN ages against 4 throughout
+     - none
+     - None
+     - ``aging`` (AGE sent while a saturated JOIN waits, 7 then 1 and 1 then 7)
+   * - R2
+     - Reset around an AGE at each position (beat in t-2, t-1, t): the value holds until t+1 and is 4 from t+2, an AGE checked in t+1 is dropped, and the first AGE after reset applies from u+4
+     - none
+     - None
+     - ``aging`` (reset in a to a+5 around an AGE of 1 or 7, 12 cases)
+   * - R3
+     - Threshold 1, JOIN, LEAVE, WRITE and READ back to back on a saturated bank: 8, 8, 11 and 6 cycles, each cycle after an urgent grant going to a lane
+     - none
+     - None
+     - ``aging`` (back to back at 1 and at 7)
+   * - R4
+     - Threshold 1, the stale flag in the cycle after a grant: a READ granted in a free cycle must leave the next cycle to a lane
+     - none
+     - None. The testbench later showed a different stale cycle, two cycles after the last grant (see below)
+     - ``aging``, ``malformed``, ``workload`` at 1
+   * - R5
+     - Lookups of the row of a JOIN at threshold 1 (w = r+2): granted in r-1 the old row, in r+1 the forwarded new row, in r+3 the new row from the SRAM
+     - none
+     - None
+     - ``workload`` at 1 (model comparison)
+   * - R6
+     - Threshold 7: the count stops at 7, the read is granted in p+8 and the write-back in r+8, and each JOIN or LEAVE takes two lane slots at any threshold
+     - none
+     - None
+     - ``aging`` and ``workload`` at 7
+   * - R7
+     - The bound table: all 28 entries match 6+2T, 10+T and 5+T, and the worst is 11, 12, 13, 14, 16, 18 and 20
+     - none
+     - None
+     - ``aging``, bank pipeline model
+   * - R8
+     - Logic depth: the compare ends at registers and the flag still starts at one, so the loop's logic is not lengthened
+     - none
+     - None
+     - Loop slack on the routed database and at sign-off
+   * - R9
+     - ``urgent`` equals ``age >= threshold`` in every cycle, in the AGE cycle and in reset, and equals ``age[2]`` at threshold 4
+     - none
+     - None
+     - Equivalence of C0's netlists with C0's RTL, ``aging``
+   * - R10
+     - C0 equals B0 in functional mode on every stimulus without opcode 5, and A0 and B0 still answer opcode 5 with status 1 whatever its length
+     - none
+     - None
+     - B0's own testbench passes unchanged, and C0's reproduces B0's workload trace for its first 11,093 cycles
+
+The testbench found one more fault of C0's plan after the review. When a
+grant ends a command's last access in cycle g, the count still read 1 in g+2,
+where the engine no longer asks, so at threshold 1 the flag held the bank's
+lanes off in a cycle that nobody got (``aging``, ``malformed`` and
+``workload`` failed on the lane grants). A grant now restarts the count at 1
+only when a write-back follows, and at 0 otherwise (eco/C0.rst).
