@@ -314,10 +314,10 @@ one.
 
 Hold into the block is thin. With the hand-off views, whose SDCs drive no
 input, the worst hold slack at FF is about +4 ps in A0, B0 and the grade,
-against 13 to 15 ps at sign-off, and +13.0 ps in the new layout of B0, against
-20.4 ps (Parasitics and hold in the views, below). So the chip's
-paths into the block must not be faster than a ``BUFx2_ASAP7_75t_R`` on the
-pin with no external delay.
+against 13 to 15 ps at sign-off, +13.0 ps in the new layout of B0, against
+20.4 ps, and +9.6 ps in the derivative outline, against 20.2 ps (Parasitics
+and hold in the views, below). So the chip's paths into the block must not
+be faster than a ``BUFx2_ASAP7_75t_R`` on the pin with no external delay.
 
 The Liberty models are written in mode ``func``, one corner a session, without
 driving cells. ``scan_en`` is held constant in them and has no timing arc. The
@@ -731,11 +731,14 @@ measurements, and the others are sign-off's.
 Views and how to rebuild them
 -----------------------------
 
-``make handoff`` writes both steppings' views and the grade's, A0's into
-build/handoff/a0/, B0's into build/handoff/b0/ and the grade's into
-build/handoff/b0_1ghz/, and fails if B0's or the grade's routed database
-(build/b0/pnr/final.odb, build/b0_1ghz/pnr/final.odb) is missing. Each stepping reads its routed database,
-DEF and GDS and never rebuilds them. The views are not committed.
+``make handoff`` writes the views of all five designs: A0's into
+build/handoff/a0/, B0's into build/handoff/b0/, the grade's into
+build/handoff/b0_1ghz/, the new layout's into build/handoff/b0_lp/ and the
+derivative outline's into build/handoff/b0_compact/. Each level's views come
+from its routed database, DEF and GDS (final.odb, final.def and final.gds in
+build/pnr, build/b0/pnr, build/b0_1ghz/pnr, build/b0_lp/pnr and
+build/b0_compact/pnr), which are read and never rebuilt, and make stops if
+one of them is missing. The views are not committed.
 
 ============================== ==================================================
 File                           Contents
@@ -759,11 +762,13 @@ installation.
 ============================== =====================================================
 Target                         What it does
 ============================== =====================================================
-``make handoff``               the views and read-back checks of A0, B0 and the grade
+``make handoff``               the views and read-back checks of all five designs
 ``make handoff-a0``            A0's views and checks (``handoff-b0`` for B0,
-                               ``handoff-b0_1ghz`` for the grade)
-``make handoff-views-a0``      A0's views only (``handoff-views-b0`` for B0)
-``make handoff-check-a0``      the read-back checks on A0's views (``-b0`` for B0)
+                               ``handoff-b0_1ghz`` for the grade, ``handoff-b0_lp``
+                               and ``handoff-b0_compact`` for the other two)
+``make handoff-views-a0``      A0's views only (``handoff-views-b0`` and so on)
+``make handoff-check-a0``      the read-back checks on A0's views (``-b0`` and so
+                               on)
 ``make handoff-check-bad``     each read-back check on a broken view, which must fail
 ``make handoff-pin-table``     the pin table above, from A0's pin order
 ``make doc/layout.png``        the picture above, from A0's routed DEF
@@ -833,15 +838,73 @@ release 1.2's checkout (commit 66dfc6f, after runs 41 to 44) printed the same
 figures for all four. The derivative outline's are ``make
 handoff-b0_compact``'s on run 54's layout, and ``make handoff`` in release
 1.3's checkout (commit 93b04fd, after runs 55 to 59) printed the same
-figures for all five. The layout session's own figure at
-FF is within 0.1 ps of each.
+figures for all five. The layout session's own figure at FF is within 0.1 ps
+of each.
 
-The read-back sits about 10 ps under sign-off at FF, on the same layout,
-mostly because the hand-off SDCs drive no input. Sign-off drives every input
-from a ``BUFx2_ASAP7_75t_R``, which delays an input's data by about 10 ps at
-FF, while the driver on ``clk`` delays launch and capture alike. The
-extraction moves the figure by 1 to 2 ps, either way. Timed once in openroad
-at FF on each level's routed DEF:
+Which hold figure to expect
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+When the block is timed from its views with their own SDC, the worst hold
+slack at FF is the read-back figure, not sign-off's:
+
+================== ====================== ======================
+Level              Read-back at FF        Sign-off at FF
+================== ====================== ======================
+A0                 +4.4 ps                +13.6 ps (run 12)
+B0                 +4.5 ps                +13.3 ps (run 15)
+Grade              +4.0 ps                +14.8 ps (run 21)
+New layout of B0   +13.0 ps               +20.4 ps (run 40)
+Derivative outline +9.6 ps                +20.2 ps (run 54)
+================== ====================== ======================
+
+The read-back figures are ``make handoff``'s on those runs' layouts, and
+every release checkout since release 1.1 printed the same for the designs
+that it held (above). Stepping C0's read-back and sign-off hold at FF are
+not recorded yet.
+
+The layout is the same in both figures. What differs is the SDC. The views'
+SDC of mode ``func`` holds what sdc/multicast_table.sdc sets in the layout
+session, less the driving cells, and the read-back's sdc check holds it to
+that. It contains:
+
+================== =========================================================
+Constraint         In ``multicast_table.func.sdc``
+================== =========================================================
+Clock              ``clk`` at 1111 ps (1000 ps for the grade), propagated,
+                   with 33 ps of setup and 8 ps of hold uncertainty
+Case analysis      ``scan_en`` at 0
+On-chip variation  0.95 early and 1.05 late on cell and net delays, 0.9 and
+                   1.1 on the SRAMs' cell delays
+Loads              10 fF on the configuration outputs (``config_in_ready``
+                   and ``config_out_*``), 4 fF on every other output
+Port delays        max 450 ps north, 500 ps south and 600 ps west, min 0,
+                   each from the clock pin of the register nearest the mean
+                   clock arrival (``-reference_pin``)
+================== =========================================================
+
+The SDC of mode ``shift`` differs only in the period (10 ns), ``scan_en`` at
+1 and port delays of half the period. Neither sets a driving cell, an input
+transition or any load besides those above, so in the views every input,
+``clk`` among them, switches at its pin with an ideal edge. The read-back
+figure is the margin of such an input at the minimum external delay of 0.
+Sign-off's figure holds for inputs driven as at sign-off, each from a
+``BUFx2_ASAP7_75t_R`` with no external delay, which is why the chip's paths
+into the block must not be faster than that (Clock and port timing, above).
+
+We leave the drivers out of the views' SDC on purpose. The script
+flow/handoff.tcl writes each corner's Liberty model in a session of its own,
+with that corner's libraries alone, and every session reads this same SDC. The
+timing-model writer counts the driving cell of ``clk`` into every arc of the
+model, so a driver in the SDC would stay inside every arc, in series with the
+chip's own clock driver. The chip's drivers take the place of sign-off's, and
+the SDC's header names the cell that sign-off used.
+
+The gap between the two figures is 7 to 11 ps. Sign-off's
+``BUFx2_ASAP7_75t_R`` delays an input's data by about 10 ps at FF, while the
+driver on ``clk`` delays launch and capture alike. The extraction moves the
+figure by 1 to 2 ps, either way. Timed once in openroad at FF on the routed
+DEF of A0, B0 and the grade (the new layout and the derivative outline were
+not timed this way):
 
 ===== ============= ============= ============= ============= ===========
 Level Sign-off SDC, Sign-off SDC  Hand-off SDC, Hand-off SDC, Read-back

@@ -1,6 +1,13 @@
 Releases
 ========
 
+A release of the multicast group table is a clean checkout of one commit
+that gives SIGNOFF PASS with the release bars for every design in it.
+Release 1.3 (commit 93b04fd, runs 55 to 59) holds all five designs, release
+1.2 (66dfc6f, runs 41 to 44) the first four, release 1.1 (21bbdf8, runs 22
+to 24) A0, B0 and the grade, and release 1.0 (636b3c6, runs 16 and 17) A0
+and B0.
+
 Release 1.3
 -----------
 
@@ -9,11 +16,14 @@ Release 1.3 adds stepping B0 in the derivative outline (level
 RTL as released, implemented again in full at 900 MHz for the derivative
 die, whose strip keeps B0's height of 145.80 um and is 15% shorter
 (364.446 x 145.80 um), with B0's ports in their order on each edge and
-nothing on the east edge, the SRAM row designed again with the pairs back
-to back, and the bank, lane and egress registers seeded beside their SRAMs
-and under their pins (doc/plan.rst, B0 in the derivative outline;
-runs/09_b0_compact.rst). No RTL, constraint or floorplan of the four earlier
-designs was changed.
+nothing on the east edge. Its SRAM row is designed again, with the pairs
+back to back and 9.47 um channels, and the bank, lane and egress registers
+are seeded beside their SRAMs and under their pins, so that each bank's
+registers sit within 5 um of its SRAM and each egress place's under its
+pins (doc/plan.rst, B0 in the derivative outline; runs/09_b0_compact.rst).
+It gave SIGNOFF PASS on the layout of commit 7124e5c in the project's build
+(run 54) before the release. No RTL, constraint or floorplan of the four
+earlier designs was changed.
 
 All five were signed off from a clean checkout of commit 93b04fd by ``make
 signoff SIGNOFF_ARGS=--release``, which rebuilt A0 to GDS, B0 by its patch
@@ -134,7 +144,8 @@ its four designs. For the derivative outline:
 * Hold cells on logic inputs came out between 73 and 667 in runs 49 to 54,
   with no traced cause.
 * The hand-off read-back keeps +9.6 ps of hold at FF, against +20.2 ps at
-  sign-off, mostly because the hand-off SDC drives no input.
+  sign-off, mostly because the hand-off SDC drives no input
+  (doc/integration.rst, Parasitics and hold in the views).
 * B0's open points carry over, since the function is B0's.
 
 
@@ -147,20 +158,22 @@ released, implemented again in full at 900 MHz in B0's outline, with B0's
 ports, pins, pin order, M8/M9 grid and supply pins, its scan chains
 restitched along the clock tree's leaves, smaller clock tree cells and setup
 slack given back for area and power (doc/plan.rst,
-runs/08_b0_power_area.rst). No RTL, constraint or floorplan of A0, B0 or the
-grade was changed.
+runs/08_b0_power_area.rst). It gave SIGNOFF PASS on the layout of commit
+b64a178 (run 40) before the release. No RTL, constraint or floorplan of A0,
+B0 or the grade was changed.
 
 All four were signed off from a clean checkout of commit 66dfc6f by ``make
-signoff SIGNOFF_ARGS=--release``, which rebuilt A0 to GDS, B0 by its patch
-on A0's database and the grade and the new layout by their own synthesis and
-layout, ran the four sign-offs with the release bars in two lanes, proved
-B0's and the new layout's routed netlists equal to B0's RTL (EQUIVALENT,
-with the scan enable low) and ran the own checks on all four routed designs
-(runs 41 to 44, in 147 minutes, with CI and ``make handoff`` running beside
-it for part of the time). The checkout stood beside the locked copy, so
-sign-off's lock check ran and passed on each level. Every own check passed
-on all four, and ``make handoff`` then wrote and read back the views of all
-four (``handoff-check`` PASS for a0, b0, b0_1ghz and b0_lp).
+signoff SIGNOFF_ARGS=--release``, which rebuilt A0 to GDS, B0 by its patch on
+A0's database and the grade and the new layout by their own synthesis and
+layout, ran the four sign-offs with the release bars in two lanes, proved B0's
+and the new layout's routed netlists equal to B0's RTL (EQUIVALENT, with the
+scan enable low) and ran the own checks on all four routed designs (runs 41 to
+44, in 147 minutes, with CI and ``make handoff`` running beside it for part of
+the time). Each sign-off took about 50 to 58 minutes there. The checkout stood
+beside the locked copy, so sign-off's lock check ran and passed on each level.
+Every own check passed on all four, and ``make handoff`` then wrote and read
+back the views of all four (``handoff-check`` PASS for a0, b0, b0_1ghz and
+b0_lp).
 
 ========== ==================================== ================================
 Design     What it is                           Verdict
@@ -225,23 +238,32 @@ signoff/pending and tb/pending list nothing. Release 1.1's points stand for
 A0, B0 and the grade. For the new layout:
 
 * The power goal holds by 0.19 mW (79.31 against 79.5), and 65.8 mW of the
-  total is the SRAMs', which rest on their typical-only view and are an
-  estimate.
+  total is the SRAMs', which rest on their typical-only view and the 1.5 mW
+  that sign-off adds to each, and are an estimate.
 * The broadcast and crossbar nets were not given planned buffer trees along
-  the SRAM row, nor register copies near the banks. The trials that took the
-  placer's repair out (runs 26, 27b and 31) had the later repair put nearly
-  all of it back, so about 18,000 buffers and inverters remain, 12,152 of
-  them from the placer's repair. An explicit tree built from the data flow
-  was not tried.
+  the SRAM row, nor register copies near the banks. Leaving the placer's
+  repair out packed the cells until global routing overflowed (runs 26 and
+  27b), and rebuilding the buffers after the placement had spread (run 31)
+  gave back nearly as many. So about 18,000 buffers and inverters remain,
+  12,152 of them from the placer's repair. An explicit tree built from the
+  data flow was not tried.
 * The logic still sits under the middle of the SRAM row, as in A0, B0 and
   the grade.
 * Clock skew at SS is 91 ps against B0's 72 ps, with the smaller tree cells;
   every port register stays within 55 ps of the mean (worst 44.0 ps).
-* The worst hold at FF (+20.4 ps) is a scan link; the hand-off read-back on
-  the layout's own extraction reads +13.0 ps at FF (doc/integration.rst).
-* The restitched chains are checked by the scan shift through all 16 chains
-  and by the equivalence of the routed netlist with the RTL; the restitch
-  itself has no check of its own beyond its link count.
+* The worst hold at FF (+20.4 ps) is a scan link. Where a link's two flops
+  share a leaf net, the layout repairs it to only 20 ps at global route. The
+  hand-off read-back on the layout's own extraction reads +13.0 ps at FF
+  (doc/integration.rst).
+* The first routed try of the scan restitch moved a chain's tail off a
+  repair buffer that also fed functional loads. Sign-off's workload on the
+  routed netlist (its power group, run alone on that trial) and the
+  equivalence checker caught it before the level's sign-off, and the
+  restitch now stops at the first shared net. The restitched chains are
+  checked by the scan shift through all 16 chains, and ``make
+  lp-equiv-layout`` and sign-off's equiv and rtl groups prove the routed
+  netlist. The restitch itself has no check of its own beyond its link
+  count.
 * B0's open points carry over, since the function is B0's: the aged update
   counted as a bank conflict, and the 16-cycle update bound measured on
   full-rate packets. Mutants 95 and 106 stay set aside by sign-off's rule.
@@ -252,22 +274,24 @@ Release 1.1
 Release 1.1 adds stepping B0's 1.0 GHz grade, for the faster part whose core
 clock runs at 1.0 GHz at SS, to release 1.0's two steppings. The grade is B0's
 RTL implemented in full at a 1.0 ns clock in B0's outline, with B0's ports,
-pins, pin order and supply pins (runs/07_grade_1ghz.rst). All three are signed
-off from a clean checkout of commit 21bbdf8 by ``make signoff
-SIGNOFF_ARGS=--release``, which rebuilt A0 and B0 to GDS and built the grade
-from its own synthesis, ran each one's sign-off with the release bars, proved
-B0's routed netlist equal to B0's RTL and ran the own checks on all three
-(runs 22, 23 and 24, in 112 minutes). Every own check passed on all three
-routed designs, the record check passed on each (16 of 16 figures within 2% of
-runs/signoff.csv), and ``make handoff`` then wrote and read back the views of
-all three. The DEF and netlist files of A0, B0 and the grade were the same,
-byte for byte, as those of runs 16, 17 and 21, and their GDS files were equal
-to those runs' but for the writer's dates (scripts/gds_compare.py). The
-checkout stood outside the project's folder, so sign-off's lock check had no
-locked copy to compare and was not applicable there; in the project's folder
-``signoff lock`` passes. The commits after 21bbdf8 add the proof of control
-mutant 104 (tools/mutant_proof.*, in CI), scripts/gds_compare.py and
-documents; none changes the RTL, the constraints, the flow or a layout.
+pins, pin order and supply pins (runs/07_grade_1ghz.rst). It gave SIGNOFF PASS
+on the layout of commit f2adff8 (run 21) before the release, and no RTL was
+changed for it. All three are signed off from a clean checkout of commit
+21bbdf8 by ``make signoff SIGNOFF_ARGS=--release``, which rebuilt A0 and B0 to
+GDS and built the grade from its own synthesis, ran each one's sign-off with
+the release bars, proved B0's routed netlist equal to B0's RTL and ran the own
+checks on all three (runs 22, 23 and 24, in 112 minutes). Every own check
+passed on all three routed designs, the record check passed on each (16 of 16
+figures within 2% of runs/signoff.csv), and ``make handoff`` then wrote and
+read back the views of all three. The DEF and netlist files of A0, B0 and the
+grade were the same, byte for byte, as those of runs 16, 17 and 21, and their
+GDS files were equal to those runs' but for the writer's dates
+(scripts/gds_compare.py). The checkout stood outside the project's folder, so
+sign-off's lock check had no locked copy to compare and was not applicable
+there; in the project's folder ``signoff lock`` passes. The commits after
+21bbdf8 add the proof of control mutant 104 (tools/mutant_proof.*, in CI),
+scripts/gds_compare.py and documents; none changes the RTL, the constraints,
+the flow or a layout.
 
 ========== ==================================== ================================
 Design     What it is                           Verdict
@@ -298,11 +322,14 @@ No limit of the specification is missed, no check is waived, and
 signoff/pending and tb/pending list nothing. Release 1.0's points below stand
 for A0 and B0. For the grade:
 
-* Hold at FF keeps 14.8 ps at sign-off; the hand-off read-back, which times
-  the netlist on the layout's own extraction, reads 4.0 ps.
-* 4,787 of the loads of the grade's 6,998 hold cells are scan inputs: the
-  scan links pay for the 30 ps of hold margin kept at global route. Stitching
-  chains along the clock tree was not tried.
+* Hold at FF keeps 14.8 ps at sign-off. The hand-off read-back, which times
+  the netlist on the layout's own extraction, reads 4.0 ps, mostly because
+  the hand-off constraints drive the inputs from no cell (doc/integration.rst,
+  Parasitics and hold in the views).
+* The grade's 6,998 hold cells are fewer than A0's 8,326, with the kit's
+  delay cells, but 4,787 of their loads are scan inputs. The scan links pay
+  for the 30 ps of hold margin kept at global route. Stitching chains along
+  the clock tree was not tried for the grade.
 * About 12,000 buffers and inverters come from the timing-driven global
   placement's repair of slew and load, in the grade as in A0; the placer's
   area setting did not trade them away (run 20).
@@ -312,26 +339,39 @@ for A0 and B0. For the grade:
   mode; the grade's B0 function carries B0's open points (the aged update
   counted as a bank conflict, the 16-cycle bound measured on full-rate
   packets).
-* The proof of mutant 104 pairs the engine's unreset registers between the two
-  designs, and the proof of survivor 9 covers the drawn entry only; mutants 95
-  and 106 are set aside by sign-off's rule.
+* Sign-off caught 29 of the 30 mutants of the main draw on A0, B0 and the
+  grade. The one left, survivor 9 (the ``| reset`` term of a queue entry's
+  gate enable held at 0), is proved unobservable at the lane's outputs by
+  ``make proof-survivor9`` (EQUIVALENT from 5 cycles of reset,
+  runs/06_eco_b0.rst), for the drawn entry only. In the control draw, mutant
+  104 (``was_taken`` without its reset), which sign-off also lists as
+  equivalent, is proved by ``make proof-control104`` (and ``-a0``), with the
+  engine's unreset registers paired between the two designs rather than
+  free. Mutants 95 and 106 are set aside by sign-off's rule without a proof
+  of ours.
 
 Release 1.0
 -----------
 
 Release 1.0 of the multicast group table hands over both steppings, A0 and
-B0, with their views for chip integration. Both are signed off from a clean
-checkout of commit 636b3c6 by ``make signoff SIGNOFF_ARGS=--release``, which
-rebuilt A0 and B0 to GDS, ran each one's sign-off with the release bars,
-proved B0's routed netlist equal to B0's RTL and ran the own checks on both
-(runs 16 and 17, in 58 minutes). Every own check passed on both routed
-designs, and ``make handoff`` wrote and read back both steppings' views. The
-commits after 636b3c6 change only documents: the tool notes and this
-release's notes and figures. The rebuilt DEF and netlist files were the same,
-byte for byte, as those of runs 12 and 15. (The GDS files were not: the GDS
-writer stamps the time of writing into its library and cell headers.
-Release 1.1 compares them with scripts/gds_compare.py, which leaves those
-dates out; run 16's GDS is equal to run 12's there.)
+B0, with their views for chip integration. A0 gave SIGNOFF PASS first on the
+routed layout of commit 5746195 (RTL of e271ce3, run 12). B0's RTL and bench
+changes are patches in eco/, and flow/eco.tcl makes the change on A0's
+routed database, which stays frozen. B0 gave SIGNOFF PASS first on the
+layout of commit 5be2fcb (run 15), with 32 of A0's cells moved. The die is
+428.76 x 145.80 um (62,513 um2) for both.
+
+Both are signed off from a clean checkout of commit 636b3c6 by ``make signoff
+SIGNOFF_ARGS=--release``, which rebuilt A0 and B0 to GDS, ran each one's
+sign-off with the release bars, proved B0's routed netlist equal to B0's RTL
+and ran the own checks on both (runs 16 and 17, in 58 minutes). Every own
+check passed on both routed designs, and ``make handoff`` wrote and read back
+both steppings' views. The commits after 636b3c6 change only documents: the
+tool notes and this release's notes and figures. The rebuilt DEF and netlist
+files were the same, byte for byte, as those of runs 12 and 15. (The GDS files
+were not: the GDS writer stamps the time of writing into its library and cell
+headers. Release 1.1 compares them with scripts/gds_compare.py, which leaves
+those dates out; run 16's GDS is equal to run 12's there.)
 
 ======== ==================================== ================================
 Stepping What it is                           Verdict
@@ -363,13 +403,33 @@ any figure:
   cycles (doc/model_check.rst). We count the update as a bank conflict, to
   which the 7-cycle lookup limit does not apply. The specification does not
   settle this.
-* B0's issue loop keeps 73 ps at SS against A0's 171 ps, and rests on 288 of
-  A0's loop cells swapped to SLVT by the ECO.
-* Hold at FF has about 13 ps of margin in both steppings.
-* Each bank's 11 grant registers, which launch into its SRAM, stay on the
-  clock tree rather than on the SRAM's leaf net.
-* The placer packs the logic into the middle of the die, and the one attempt
-  to place it beside its pins (run 13) was worse on timing, so it was not
-  adopted.
+* B0's 16-cycle update bound is measured on commands whose beats come at
+  full rate. Commands slowed by their source or held behind an error
+  response are not timed (eco/README.rst).
+* B0's issue loop keeps 73 ps at SS (run 15) against A0's 171 ps (run 12),
+  and rests on 288 of A0's loop cells swapped to SLVT by the ECO. Its worst
+  path starts at the engine's header registers, whose bank decode changes
+  only between commands, but it is timed as a single-cycle path like any
+  other.
+* Hold at FF has about 13 ps of margin in both steppings (+13.6 and
+  +13.3 ps), bought with hold repair to 30 ps at global route.
+* Each SRAM shares its leaf buffer with the clock gates of its 128 write
+  data registers, but the bank's 11 grant registers, which also launch into
+  it, stay on the clock tree (doc/plan.rst gives the reason).
+* The tree builder does not balance the trunk between columns, so the taps
+  are sized to do it, on estimated wires. The write data registers behind
+  the bank leaf nets arrive up to 40 ps after the mean clock (port register
+  skew 39.7 ps of the 55 allowed).
+* Sign-off's extraction gave a wide trunk wire the resistance of a narrow
+  one (run 10), so the trunk is drawn at minimum width with double spacing.
+* The placer packs the logic into the middle of the die, so the outer
+  pairs' bank logic and egress places 0 and 7 are not under their channels
+  and pins, and the outer banks' leaf nets are long (up to 193 um). Seeding
+  the bank and egress registers beside their pins (run 13) cut the longest
+  leaf net to 39 um, but lost 67 ps of setup and 30 ps on the issue loop
+  against run 12 at global route, so A0 keeps run 12's placement.
 * Figures that rest on the SRAM's typical-only view (power, IR drop and
   paths through the SRAMs) are estimates.
+* The invalid-group path (``BANKS`` below 16) is switched off at 16 banks,
+  and is tested only in the Murphi model and by random RTL runs at 14 and
+  15 banks that are not part of the testbench.
