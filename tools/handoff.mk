@@ -9,7 +9,7 @@ HANDOFF_CORNERS  := SS TT FF
 HANDOFF_MODES    := func shift
 HANDOFF_UNTIMED  := scan_en
 
-handoff_steppings := a0 b0 b0_1ghz b0_lp b0_compact
+handoff_steppings := a0 b0 b0_1ghz b0_lp b0_compact c0
 handoff_pnr_a0 = $(HANDOFF_A0_PNR)
 handoff_pnr_b0 = $(HANDOFF_B0_PNR)
 handoff_pnr_b0_1ghz = $(G1_PNR_DIR)
@@ -17,6 +17,7 @@ handoff_pnr_b0_1ghz = $(G1_PNR_DIR)
 handoff_env_b0_1ghz = FUNC_PERIOD_PS=$(G1_PERIOD)
 handoff_pnr_b0_lp = $(LP_PNR_DIR)
 handoff_pnr_b0_compact = $(CP_PNR_DIR)
+handoff_pnr_c0 = $(C0_PNR_DIR)
 # the derivative outline's pins have a table of their own in doc/integration.rst
 handoff_pin_level_b0_compact = --level b0_compact
 handoff_laypnr   = PNR_THREADS=$(HANDOFF_THREADS) $(LAYPNR) -exit -no_init -no_splash -threads $(HANDOFF_THREADS)
@@ -25,7 +26,7 @@ handoff_openroad = $(OPENROAD) -exit -no_init -no_splash -threads $(HANDOFF_THRE
 .PHONY: handoff handoff-check-bad $(foreach kind,handoff handoff-views handoff-check,$(handoff_steppings:%=$(kind)-%))
 
 # one stepping at a time, to stay within the thread count
-handoff: handoff-a0 handoff-b0 handoff-b0_1ghz handoff-b0_lp handoff-b0_compact
+handoff: handoff-a0 handoff-b0 handoff-b0_1ghz handoff-b0_lp handoff-b0_compact handoff-c0
 .NOTPARALLEL: handoff
 
 # The routed database is read, never rebuilt here: A0's is signed off, B0's comes from its own ECO run, and the
