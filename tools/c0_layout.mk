@@ -46,6 +46,10 @@ c0-force:
 # routed layout: database, DEF, netlist, GDS and picture
 c0-layout: c0-gds c0-picture
 
+# The GDS and picture rules below serve C0's folder only when it is not also PNR_DIR (as in C0's checks),
+# where tools/pnr.mk's rules for the same files stand, so that each target has one recipe.
+ifneq ($(abspath $(C0_PNR_DIR)),$(abspath $(PNR_DIR)))
+
 c0-gds: $(C0_PNR_DIR)/final.gds
 $(C0_PNR_DIR)/final.gds: $(C0_PNR_DIR)/final.stamp flow/gds_merge.py
 	$(KLAYOUT) -zz -r flow/gds_merge.py -rd def=$(C0_PNR_DIR)/final.def -rd gds=$@.part \
@@ -58,3 +62,4 @@ $(C0_PNR_DIR)/final.png: $(C0_PNR_DIR)/final.stamp flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(C0_PNR_DIR)/final.def PICTURE_PNG=$(abspath $@) PICTURE_KIND=routing \
 	  $(OPENROAD) -no_init -no_splash -gui -exit flow/picture.tcl > $(C0_PNR_DIR)/logs/final_picture.log 2>&1 \
 	  && test -s $@ || { tail -n 20 $(C0_PNR_DIR)/logs/final_picture.log; exit 1; }
+endif
