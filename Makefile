@@ -15,7 +15,9 @@ include tools/handoff.mk
 include model/model.mk
 include tools/checks.mk
 include eco/eco.mk
+include eco/c0.mk
 include tools/eco_layout.mk
+include tools/c0_layout.mk
 include tools/grade.mk
 include tools/lp.mk
 include tools/compact.mk
@@ -64,40 +66,50 @@ ci-flow: pnr-place pnr-check pnr-check-bad pnr-picture handoff-check-bad
 	$(MAKE) check-tree CLOCK_STAGE=cts
 	$(MAKE) check-tree-bad
 
-ci: function ci-flow early b0-function g1-function lp-function cp-function proof-survivor9 proof-survivor9-bad \
+ci: function ci-flow early b0-function c0-function g1-function lp-function cp-function proof-survivor9 proof-survivor9-bad \
     proof-control104 proof-control104-a0 proof-control104-bad
 
-# Both steppings from the checkout to GDS, B0 by its patch on A0's database, B0's 1.0 GHz grade, B0 laid out
-# again for power and area and B0 in the derivative outline by their own full implementations, then each
-# one's sign-off, the proofs of the B0 layouts' routed netlists against B0's RTL, and the own checks on all
-# five. The released layouts are first compared with their digests in runs/release.sha256.
+# The three steppings from the checkout to GDS, B0 by its patch on A0's database and C0 by its patch on B0's,
+# B0's 1.0 GHz grade, B0 laid out again for power and area and B0 in the derivative outline by their own full
+# implementations, then each one's sign-off, the proofs of the B0 and C0 layouts' routed netlists against their
+# RTL, and the own checks on all six. The released layouts are first compared with their digests in
+# runs/release.sha256.
 B0_CHECKS = PNR_DIR=$(B0_PNR_DIR) SCAN_NETLIST=$(B0_PNR_DIR)/final.v VT_LAYOUT=$(B0_PNR_DIR)/final.def \
     CLOCK_STAGE=final CLOCK_PLACED_DEF=$(PNR_DIR)/place.def LOOP_STAGE=final CHECKS_DIR=$(B0_DIR)/checks \
     CHECK_RTL_LIST=$(B0_RTL_LIST)
 
-# SIGNOFF_ARGS=--release runs all five with the release bars.
+C0_CHECKS = PNR_DIR=$(C0_PNR_DIR) SCAN_NETLIST=$(C0_PNR_DIR)/final.v VT_LAYOUT=$(C0_PNR_DIR)/final.def \
+    CLOCK_STAGE=final CLOCK_PLACED_DEF=$(PNR_DIR)/place.def LOOP_STAGE=final CHECKS_DIR=$(C0_DIR)/checks \
+    CHECK_RTL_LIST=$(C0_RTL_LIST)
+
+.PHONY: c0-checks
+c0-checks: c0-src
+	@$(MAKE) --no-print-directory checks $(C0_CHECKS)
+
+# SIGNOFF_ARGS=--release runs all six with the release bars.
 SIGNOFF_ARGS ?=
 SIGNOFF_LOGS := $(BUILD)/signoff_logs
 
 # Sign-off runs in two lanes side by side, A0 then B0 then the derivative outline, and the grade then the power
-# and area layout, each level's verdict and checks in a log of its own; the logs are printed in that order once
-# both lanes end. A third lane does not fit in 47 GB: the first release 1.3 attempt ran the derivative in a lane
+# and area layout then C0, each level's verdict and checks in a log of its own; the logs are printed in that
+# order once both lanes end. A third lane does not fit in 47 GB: the first release 1.3 attempt ran the derivative in a lane
 # of its own, and the kernel's out-of-memory killer stopped A0's sign-off, three sign-offs then holding 6 to 9 GB each.
-signoff: pnr-layout $(PNR_DIR)/place.v b0-synth b0-layout g1-design g1-layout lp-layout cp-layout
+signoff: pnr-layout $(PNR_DIR)/place.v b0-synth b0-layout c0-synth c0-layout g1-design g1-layout lp-layout cp-layout
 	@mkdir -p $(SIGNOFF_LOGS); rm -f $(SIGNOFF_LOGS)/*.log $(SIGNOFF_LOGS)/*.status
 	@$(MAKE) --no-print-directory release-check > $(SIGNOFF_LOGS)/digests.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/digests.status
 	@{ $(MAKE) --no-print-directory signoff-a0 > $(SIGNOFF_LOGS)/a0.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/a0.status; \
 	   $(MAKE) --no-print-directory signoff-b0 > $(SIGNOFF_LOGS)/b0.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/b0.status; \
 	   $(MAKE) --no-print-directory signoff-cp > $(SIGNOFF_LOGS)/cp.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/cp.status; } & \
 	 { $(MAKE) --no-print-directory signoff-g1 > $(SIGNOFF_LOGS)/g1.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/g1.status; \
-	   $(MAKE) --no-print-directory signoff-lp > $(SIGNOFF_LOGS)/lp.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/lp.status; } & \
+	   $(MAKE) --no-print-directory signoff-lp > $(SIGNOFF_LOGS)/lp.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/lp.status; \
+	   $(MAKE) --no-print-directory signoff-c0 > $(SIGNOFF_LOGS)/c0.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/c0.status; } & \
 	 wait; status=0; \
-	 for level in digests a0 b0 g1 lp cp; do \
+	 for level in digests a0 b0 g1 lp cp c0; do \
 	   cat $(SIGNOFF_LOGS)/$$level.log; \
 	   [ "$$(cat $(SIGNOFF_LOGS)/$$level.status 2>/dev/null)" = 0 ] || { echo "signoff-$$level: FAIL"; status=1; }; \
 	 done; exit $$status
 
-.PHONY: signoff-a0 signoff-b0 signoff-g1 signoff-lp signoff-cp
+.PHONY: signoff-a0 signoff-b0 signoff-c0 signoff-g1 signoff-lp signoff-cp
 
 signoff-a0:
 	@status=0; \
@@ -111,6 +123,13 @@ signoff-b0:
 	signoff run signoff/multicast_table_b0.toml $(SIGNOFF_ARGS) -j $(SIGNOFF_JOBS) --out $(B0_DIR)/signoff/multicast_table_b0 || status=1; \
 	$(MAKE) b0-equiv-layout || status=1; \
 	$(MAKE) checks $(B0_CHECKS) || status=1; \
+	exit $$status
+
+signoff-c0:
+	@status=0; \
+	signoff run signoff/multicast_table_c0.toml $(SIGNOFF_ARGS) -j $(SIGNOFF_JOBS) --out $(C0_DIR)/signoff/multicast_table_c0 || status=1; \
+	$(MAKE) c0-equiv-layout || status=1; \
+	$(MAKE) checks $(C0_CHECKS) || status=1; \
 	exit $$status
 
 signoff-g1:
@@ -139,7 +158,7 @@ signoff-cp:
 
 # Digests of the routed layouts' DEF and netlist files as released: release-digests writes
 # runs/release.sha256 from a release run's build folder, and release-check compares a rebuild with it.
-RELEASE_FILES = $(foreach dir,$(PNR_DIR) $(B0_PNR_DIR) $(G1_PNR_DIR) $(LP_PNR_DIR) $(CP_PNR_DIR),$(dir)/final.def $(dir)/final.v)
+RELEASE_FILES = $(foreach dir,$(PNR_DIR) $(B0_PNR_DIR) $(G1_PNR_DIR) $(LP_PNR_DIR) $(CP_PNR_DIR) $(C0_PNR_DIR),$(dir)/final.def $(dir)/final.v)
 
 .PHONY: release-digests release-check release-check-bad
 release-digests:
@@ -168,6 +187,13 @@ unit-distance-bad:
 	@if $(PYTHON) scripts/unit_distance.py --def tests/cases/unit_distance_bad.def; then \
 	  echo "unit-distance-bad: a broken layout was measured"; exit 1; \
 	else echo "unit-distance-bad: the broken layout failed, as it should"; fi
+
+# C0's layout with the cells that its patch added, resized or moved marked against B0's
+eco_picture_lefs = $(ASAP7)/lef/fakeram_256x128.lef $(foreach vt,R L SL,$(ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+runs/10_eco_c0.png: $(C0_PNR_DIR)/final.stamp scripts/eco_picture.py scripts/layout_picture.py
+	$(PYTHON) scripts/eco_picture.py $(B0_PNR_DIR)/final.def $(C0_PNR_DIR)/final.def $@ \
+	    $(addprefix --lef ,$(eco_picture_lefs))
 
 # the documents' pictures, drawn by flow/picture.tcl
 doc/layout_placed.png: pnr-picture

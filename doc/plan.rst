@@ -862,7 +862,11 @@ compare one cycle early instead. A new register ``urgent`` is loaded with
 ``age_next >= threshold_next``, the values that both registers are about to
 take, so ``urgent`` equals ``age >= threshold`` in every cycle and the flag
 still comes straight from a register. ``age`` now counts up to 7 instead of
-stopping at 4. In reset ``age_next`` is 0 and ``threshold_next`` is 4, so
+stopping at 4. A grant restarts it at 1 only when a write-back follows (the
+read of a JOIN or LEAVE), and at 0 after the last access. In B0 a count of 1
+after the last grant did no harm, because the engine stops asking in the next
+cycle and the flag needs 4, but at threshold 1 it would hold the bank's lanes
+off for a cycle that nobody gets. The testbench found this (doc/design_review.rst). In reset ``age_next`` is 0 and ``threshold_next`` is 4, so
 ``urgent`` needs no reset term of its own.
 
 The compare sits on the ``age`` register's next-state logic, which already
@@ -881,9 +885,11 @@ register's output and finds the highest cells whose loads, through buffers
 and inverters, are the sixteen bank hold gates alone (``b0_urgent_*``). In
 B0's database that is one inverter, which drives all sixteen through three
 buffers. Its input moves to the ``urgent`` register with the same polarity,
-so the routed tree to the banks stays as it is, and the register is placed
-beside it. The path to the switches then starts at a register just as in B0,
-with the register's four inverters in front of the subtree gone. The loop's
+so the routed tree to the banks stays as it is. The register is placed with
+the other registers of its clock leaf, where ``age[2]`` sits, and its output
+runs to the subtree's inverter as ``age[2]``'s did. The path to the switches
+then starts at a register just as in B0, with the four inverters in front of
+the subtree gone. The loop's
 worst path in B0 is the hold term from the engine's group registers through
 the bank decode, which C0 does not touch.
 
@@ -895,12 +901,13 @@ sixteen branches and eat into the loop at SS, so the run record lists every
 hold cell that the patch adds with what it drives, and the loop is timed on
 the routed database (``make check-loop``) and at sign-off against run 15.
 
-The new flops join a clock leaf that is already routed. The ``urgent``
-register sits between the engine and the subtree, some tens of microns from
-the other registers of its leaf, so the leaf's wire grows. That moves the
-clock of every register on it by a few picoseconds, and sign-off's frozen
-check holds the rest of the tree as B0 built it. The run record gives the
-leaf's registers and the port register skew before and after.
+The new flops join a clock leaf that is already routed. Placed anywhere else,
+a new flop would stretch the leaf's wire and move the clock of every register
+on it, so all four start at the middle of the leaf's registers and are only
+legalized from there. In a first trial that placed them by their logic
+instead, the leaf's extent grew from 16.7 x 9.7 um to 80.8 x 57.0 um. The
+run record gives the leaf's registers and the port register skew before and
+after.
 
 Response and count
 ~~~~~~~~~~~~~~~~~~
@@ -915,6 +922,8 @@ the command's value only when a one-beat AGE with a good value ends outside
 reset. ``age[0]`` and ``age[1]`` get a gate in
 front of their inputs that lets the count go on from 4 to 7 where B0's logic
 holds it. ``age[2]`` needs none, because B0's next bit 2 is already right.
+``age[0]`` gets one more gate, from B0's grant OR, that clears it after a
+grant unless a write-back follows.
 
 Clock, scan and size
 ~~~~~~~~~~~~~~~~~~~~
@@ -928,11 +937,11 @@ rest. Full scan stays full.
 
 The patch is 4 flops and about 65 gates (decode of the AGE packet, the
 threshold's next value, eight response gates, the count's two gates and the
-compare). Repair adds a few slew buffers on the moved nets and hold buffers on
-the new scan links. A trial of the patch stage on B0's database gave 69
-patch cells, 10 repair cells (3 slew buffers and 7 hold buffers, all on the
-new flops' scan inputs or output), no start cell moved or resized, and 118
-nets to route, with +42.7 ps of setup at SS and +22.4 ps of hold at FF at
+compare). Repair adds a few buffers on the new nets, which run from the
+engine's leaf to the response register and the subtree. With the flops on
+their leaf, a trial of the patch stage on B0's database gave 69 patch cells
+and 16 repair cells, no hold cell, no start cell moved or resized, and 124
+nets to route, with +42.8 ps of setup at SS and +26.0 ps of hold at FF at
 global route (B0's own patch stage read +42.8 and +25.9). The goals for C0
 are at most 538 cells moved (1% of B0's 53,883 cells) and an update latency
 of at most 16 cycles at the reset threshold, with 14 at 4 as in B0, and at

@@ -69,3 +69,26 @@ multicast_table_b0_lp,setup_slack_ns,0.08445
 multicast_table_b0_lp,synth_cells,32501
 multicast_table_b0_lp,timed_endpoints,42228
 multicast_table_b0_lp,wire_length_um,1.1758e+06
+multicast_table_c0,bench_lookups_per_cycle,5.593
+multicast_table_c0,bench_lookups_per_cycle_t1,5.569
+multicast_table_c0,bench_lookups_per_cycle_t7,5.577
+multicast_table_c0,bench_update_latency_max,14
+multicast_table_c0,bench_update_latency_max_t1,8
+multicast_table_c0,bench_update_latency_max_t2,12
+multicast_table_c0,bench_update_latency_max_t3,13
+multicast_table_c0,bench_update_latency_max_t5,16
+multicast_table_c0,bench_update_latency_max_t6,18
+multicast_table_c0,bench_update_latency_max_t7,14
+multicast_table_c0,bench_workload_end_ns,12324.3
+multicast_table_c0,cell_area_um2,7619.49
+multicast_table_c0,core_area_um2,60049.8
+multicast_table_c0,die_area_um2,62513.2
+multicast_table_c0,excepted_endpoints,0
+multicast_table_c0,exceptions,2
+multicast_table_c0,hold_slack_ns,0.013182
+multicast_table_c0,period_ns,1.111
+multicast_table_c0,power_mw,80.9706
+multicast_table_c0,setup_slack_ns,0.072925
+multicast_table_c0,synth_cells,32760
+multicast_table_c0,timed_endpoints,42244
+multicast_table_c0,wire_length_um,1.18359e+06
