@@ -97,8 +97,8 @@ The rule follows the pipeline stage by stage:
 Stage What it does in the model
 ===== ===================================================================
 L2    round robin among the lane heads, the update access below them, and
-      in B0 an update that has waited 4 cycles ahead of them with ``ptr``
-      held
+      in B0 an update that has waited 4 cycles (in C0 ``AGE_LIMIT``
+      cycles) ahead of them with ``ptr`` held
 L3    SRAM address. The write-back writes the pending row at the end of
       this cycle (w+1) and clears its valid
 L4    read data, replaced by the pending row when it is valid for the
@@ -126,6 +126,8 @@ lookup data                  the L4 result equals the row at the grant
 lane order                   results leave each lane in the order presented
                              (2-bit tags)
 one access per cycle         at most one grant per cycle
+no lost cycle                a cycle in which a lane asks and nothing is
+                             granted is an error (added for C0)
 pending row ownership        a command never loads the pending row while it is
                              valid, the write-back always finds its own row
 READ beats                   the data beats find the row still pending
@@ -149,8 +151,9 @@ deadlock check instead.
 Runs
 ----
 
-All figures are from one ``make model`` run of the files as they stand, on the
-15-core machine with 4 threads.
+All figures are from one ``make model`` run of the files before C0's runs were
+added, on the 15-core machine with 4 threads. Stepping C0 gives those of the
+run with them.
 
 ========================= =============================== ========= =========== ======
 Run                       Constants                       Expected  States      Time
@@ -169,7 +172,7 @@ bank_b0_saturated         ``AGING=true, SATURATE=true``   starves   189         
 The runs that are expected to fail show that each kind of check can fire, and
 their traces are testbench cases. Their state counts are those explored when
 the first error stopped the threads, so they change from run to run. The whole
-``make model`` took 8 minutes 5 seconds. Setting ``MODEL_TIMEOUT=5`` on the
+``make model`` took 8 minutes 5 seconds then. Setting ``MODEL_TIMEOUT=5`` on the
 command line was seen to fail the target with a time-out, and so was a run that
 expected an error and found none. ``bank_b0`` proves a bound of 14 cycles,
 which meets the requirement of 16 with two cycles in hand, and
@@ -261,3 +264,140 @@ modelled. In B0 an aged update takes the slot of a lane that is alone at its
 bank, and a JOIN does it twice, 5 cycles apart. A lane presenting in every cycle
 then has lookups of 8 cycles. Whether an update counts as a bank conflict is
 not stated.
+
+Stepping C0
+-----------
+
+C0 makes B0's aging threshold a register of the engine, 1 to 7 and 4 after
+reset, which the AGE command sets (eco/C0.rst). The bank model takes it as the
+constant ``AGE_LIMIT``: an update access that asks is granted ahead of the
+lanes, with ``ptr`` held, in the cycle in which its wait count reaches
+``AGE_LIMIT``. B0 is C0 at 4. B0's count stopped at 4 and its flag was
+``age[2]``, C0's count stops at 7 and its flag is ``age >= threshold``, and the
+two give the same flag at 4.
+
+The model's ``waited`` was held against C0's RTL as ``make c0-src`` patches it
+(``update_engine.sv`` and ``bank_switch.sv`` in build/c0/src/rtl/, the RTL of
+commit 46d28a2), cycle by cycle and for any threshold t, with p, r and w as in
+Bank pipeline:
+
+========= ================================================= ================================
+Cycles    RTL                                               Model
+========= ================================================= ================================
+p+1 to r  ``age`` is 0 in p+1 and counts each cycle not     ``READ_ASK``, ``waited`` from 0,
+          granted, and the switch holds its lanes while     and the update wins when it is
+          ``age >= t``                                      ``AGE_LIMIT``, where it stops
+r+1       the engine sees the grant and still asks, and     ``WB_FIRST`` (JOIN, LEAVE) or
+          ``~grant_update`` masks both the hold and the     ``SEND`` (READ): no update asks
+          update's grant                                    and the lanes arbitrate
+r+2 to w  JOIN and LEAVE: ``age`` restarts at 1 in r+2,     ``WB_ASK``, ``waited`` 1,
+          because a write-back follows the grant            counted in ``WB_FIRST``
+p+2 to w  WRITE: ``age`` is 0 in p+2 (``commit`` in p+1)    ``WB_ASK`` after ``HOLD``,
+                                                            ``waited`` 0
+w+1       as r+1                                            ``WB_DONE``, no update asks
+r+2, w+2  after a READ's read or a write-back: ``age``      no hold
+          restarted at 0 by the grant, so the flag is off
+others    no request in the cycle before, ``age`` 0         no hold
+========= ================================================= ================================
+
+The RTL's count goes on to 7 and the model's stops at ``AGE_LIMIT``, which gives
+the same flag. The threshold can't change while an update asks: an AGE is a
+packet like any other, no beat is taken from a command's packet end until its
+last response beat is taken, so ``threshold_set`` falls in a cycle with no
+request and a count of 0, and the new value holds for the whole of the next
+command. Each run therefore fixes the threshold. This is read from the RTL and
+not checked by the model, which has no AGE command.
+
+The model needed no change for that RTL beyond the threshold. C0's first RTL
+restarted the count at 1 on every grant, so at threshold 1 the flag still
+stood in r+2 of a READ and in w+2 of a write-back, where nothing asks, and the
+switch's hold, which does not look at the request, kept the bank's lanes off in
+a cycle that nobody got. The model found it with the new check ``no lost
+cycle``, on that RTL, as C0's testbench did (eco/C0.rst, Results). The RTL now
+restarts the count at 0 when no write-back follows. ``STALE_AGE=true`` puts
+the first RTL back in the model for ``bank_c0_t1_stale_age``, whose trace is:
+a JOIN taken in 0 on a free bank is read in 2 and written back in 4, the first
+cycle it may be, a lane asks the bank from 6, and nothing is granted in 6
+(w+2). A Verilator probe of C0's RTL with all eight lanes on the bank (a
+one-off testbench, not kept) showed the same cycle on the first RTL for each
+kind (JOIN and LEAVE w+2 = 7, WRITE w+2 = 10, READ r+2 = 5) and none on the
+present RTL at any threshold.
+
+``KEEP_LATENCY=false``, set in every C0 run, forgets the latency count once
+the first response beat has been checked. Only that check reads it,
+so states that differ in the count alone are merged and no result changes:
+``bank_c0_t4`` is ``bank_b0`` with it, and explores 5,410,624 states against
+8,694,528. Without it ``bank_c0_t7`` explored 14,868,096 states in a one-off
+run, 1.7 times ``bank_b0``'s, which would leave little of the 300 s. B0's and A0's runs keep the count, and explore
+the same states as before. The ``no lost cycle`` check is made in every run of
+the bank model, and holds in A0, B0 and C0.
+
+Each threshold has a run that proves the bound at it and a run with a bound one
+lower that must fail on the latency assertion. The figures are from one ``make model`` run on 22
+December 2026 from 02:05 UTC, of the working tree of commit aaf85e7 with the
+model files of this section, on the 15-core machine with 4 threads, while other
+jobs kept it loaded (load average 8 to 10):
+
+===================== ============= ============ ========= =========== ======
+Run                   ``AGE_LIMIT`` Bound        Expected  States      Time
+===================== ============= ============ ========= =========== ======
+bank_c0_t1            1             11           pass      2,828,224   50 s
+bank_c0_t1_bound10    1             10           latency   957,168     9 s
+bank_c0_t1_stale_age  1             11           lost      2,178       0 s
+bank_c0_t2            2             12           pass      3,607,104   71 s
+bank_c0_t2_bound11    2             11           latency   201,025     2 s
+bank_c0_t3            3             13           pass      4,490,432   78 s
+bank_c0_t3_bound12    3             12           latency   1,965,236   22 s
+bank_c0_t4            4             14           pass      5,410,624   97 s
+bank_c0_t4_bound13    4             13           latency   3,540,540   51 s
+bank_c0_t5            5             16           pass      6,450,624   112 s
+bank_c0_t5_bound15    5             15           latency   5,364,076   87 s
+bank_c0_t6            6             18           pass      7,610,432   134 s
+bank_c0_t6_bound17    6             17           latency   3,115,232   43 s
+bank_c0_t7            7             20           pass      8,890,048   159 s
+bank_c0_t7_bound19    7             19           latency   6,433,408   103 s
+===================== ============= ============ ========= =========== ======
+
+The same run repeated the runs of the table in Runs with the same verdicts,
+and the runs that pass with the same state counts, ``bank_b0`` in 188 s and
+``bank_a0`` in 245 s. The whole ``make model`` took 26 minutes 21 seconds.
+
+The bound at each threshold, with the worst case of each kind of command:
+
+========= =========== ===== ==== ======= ====================================
+Threshold JOIN, LEAVE WRITE READ Bound   Trace of the run at bound - 1
+========= =========== ===== ==== ======= ====================================
+1         8           11    6    11      WRITE, 11 cycles
+2         10          12    7    12      WRITE, 12 cycles
+3         12          13    8    13      WRITE, 13 cycles
+4         14          14    9    14      WRITE, 14 cycles (a JOIN in an
+                                         earlier run)
+5         16          15    10   16      JOIN, 16 cycles
+6         18          16    11   18      JOIN, 18 cycles
+7         20          17    12   20      JOIN, 20 cycles
+========= =========== ===== ==== ======= ====================================
+
+The bounds are 6+2t for JOIN and LEAVE, 10+t for WRITE and 5+t for READ, so a
+WRITE is the worst case below 4, both are at 4, and JOIN and LEAVE are above
+it. The runs of ``make model`` prove the bound column and show it reached. The
+columns per kind come from one-off copies of the model with a bound per kind
+(not part of ``make model``): one run per threshold proved all three, and one
+run per kind and threshold with that kind's bound one lower failed on that
+kind at that figure. The Verilator probe gave the same figures with all eight
+lanes on the bank. The read of a JOIN at the bound is granted in 2+t, its
+write-back in 3+2t and the acknowledge is presented in 6+2t; a WRITE's
+write-back is granted in 7+t and a READ's read in 2+t.
+
+Two results need attention. At threshold 1 a JOIN's write-back is urgent in
+the first cycle in which it may be granted (r+2), so under load a JOIN takes
+r and r+2 and the lanes get r+1 between them. And the bound is reached
+whenever a lane asks the bank in each cycle that an access waits: one lookup
+at a lane head in each of those cycles is enough, and every failing trace has
+two lanes taking turns with one lookup each, not a saturated bank.
+
+The C0 runs leave out, besides what the bank model leaves out for B0, the AGE
+command itself (its check, status 4 and response, which the configuration
+stream model does not know either), a change of threshold between the
+commands of a run, and reset's return to 4. The bounds per kind are from
+one-off runs. The model shows the bound per command and not the lookup
+latency, which the threshold changes too (the design review's rows for C0).

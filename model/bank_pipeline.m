@@ -6,13 +6,19 @@ const
   PORTS: 2;
   DEPTH: 2;
   TAGS: 2;
-  -- true: stepping B0, false: stepping A0
+  -- true: stepping B0 or C0, false: stepping A0
   AGING: true;
+  -- C0's threshold register, 1 to 7 (B0's fixed rule is C0 at 4)
   AGE_LIMIT: 4;
   UPDATE_BOUND: 16;
   -- true: lanes present whenever they have room
   SATURATE: false;
   FORWARD: true;
+  -- true: C0's first RTL, in which every grant restarted the wait count at 1
+  STALE_AGE: false;
+  -- false: the latency count is dropped once the first response beat has
+  -- been checked, which merges states and leaves every check as it was
+  KEEP_LATENCY: true;
 
 type
   lane_t: 0..LANES-1;
@@ -111,6 +117,25 @@ begin
   out_valid := false;
 end;
 
+-- C0's first RTL restarted its wait count at 1 on every grant that the engine
+-- saw. The engine still asks in the cycle it sees its last grant (r+1 of a
+-- READ, w+1 of a write-back), so the count read 1 in r+2 or w+2 with nothing
+-- asking. The urgent flag is (age >= threshold) and the switch's hold
+-- (update_select & update_urgent & ~grant_update) does not look at the
+-- request, so with a threshold of 1 the lanes were held in that cycle. C0's
+-- RTL now restarts the count at 1 only when a JOIN or LEAVE write-back
+-- follows, and at 0 otherwise, so the flag is off in every cycle without a
+-- request: in r+1 and w+1 grant_update masks it, and the count is 0 in all
+-- others.
+function last_grant_seen(): boolean;
+begin
+  switch phase
+    case WB_DONE: return timer = 0 & !out_valid;
+    case SEND: return timer = 1 & beats_left = 3;
+    else return false;
+  endswitch;
+end;
+
 startstate "after reset"
 begin
   for r: row_t do
@@ -162,7 +187,7 @@ var
   winner: lane_t;
   update_asks: boolean;
   update_won: boolean;
-  aged: boolean;
+  hold: boolean;
   grants: 0..LANES+1;
   head: entry_t;
   data: bits_t;
@@ -183,12 +208,17 @@ begin
   lane_won := false;
   update_won := false;
   grants := 0;
-  aged := false;
-  if update_asks & AGING then
-    aged := waited = AGE_LIMIT;
+  hold := false;
+  if AGING then
+    if update_asks then
+      hold := waited = AGE_LIMIT;
+    else
+      hold := STALE_AGE & AGE_LIMIT = 1 & last_grant_seen();
+    endif;
   endif;
-  if aged then
-    update_won := true;
+  if hold then
+    -- the lanes are held and the pointer stays, even with no update asking
+    update_won := update_asks;
   else
     for k: 0..LANES-1 do
       if !lane_won & asks[(ptr + k) % LANES] then
@@ -203,6 +233,9 @@ begin
   if lane_won then grants := grants + 1; endif;
   if update_won then grants := grants + 1; endif;
   assert grants <= 1 "two accesses to one bank";
+  if grants = 0 then
+    assert !exists l: lane_t do asks[l] endexists "bank cycle lost while a lane asks";
+  endif;
 
   -- L2 grant
   empty_stage(next3);
@@ -276,7 +309,7 @@ begin
   endif;
 
   -- update engine
-  if phase != IDLE & phase != GAP then
+  if phase != IDLE & phase != GAP & !isundefined(latency) then
     if latency <= UPDATE_BOUND then latency := latency + 1; endif;
   endif;
   if (update_asks | phase = WB_FIRST) & !update_won then
@@ -347,6 +380,7 @@ begin
         if !out_valid then
           -- acknowledge from w+3
           assert latency <= UPDATE_BOUND | !AGING "update over its latency bound";
+          if !KEEP_LATENCY then undefine latency; endif;
           out_valid := true;
         elsif take then
           end_command();
@@ -361,6 +395,7 @@ begin
           out_valid := true;
           if beats_left = 3 then
             assert latency <= UPDATE_BOUND | !AGING "update over its latency bound";
+            if !KEEP_LATENCY then undefine latency; endif;
           endif;
           -- header from r+3
           if beats_left < 3 then

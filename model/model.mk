@@ -6,6 +6,7 @@ MODEL_TIMEOUT := 300
 MODEL_CFLAGS := -O2 -mcx16
 
 # name:model:constants:expected (pass, or fail=word of the error)
+# bank_c0_tN: C0 with its threshold register at N; the bound per threshold is in doc/model_check.rst
 MODEL_RUNS := \
   config_link:config_link::pass \
   config_link_async_sender:config_link:SENDER_SYNC_RESET=false:fail=credits \
@@ -15,7 +16,22 @@ MODEL_RUNS := \
   bank_b0_no_forwarding:bank_pipeline:FORWARD=false:fail=wrong \
   bank_a0:bank_pipeline:AGING=false:pass \
   bank_a0_saturated:bank_pipeline:AGING=false,SATURATE=true:pass \
-  bank_b0_saturated:bank_pipeline:AGING=true,SATURATE=true:fail=starves
+  bank_b0_saturated:bank_pipeline:AGING=true,SATURATE=true:fail=starves \
+  bank_c0_t1:bank_pipeline:AGE_LIMIT=1,UPDATE_BOUND=11,KEEP_LATENCY=false:pass \
+  bank_c0_t1_bound10:bank_pipeline:AGE_LIMIT=1,UPDATE_BOUND=10,KEEP_LATENCY=false:fail=latency \
+  bank_c0_t1_stale_age:bank_pipeline:AGE_LIMIT=1,UPDATE_BOUND=11,KEEP_LATENCY=false,STALE_AGE=true:fail=lost \
+  bank_c0_t2:bank_pipeline:AGE_LIMIT=2,UPDATE_BOUND=12,KEEP_LATENCY=false:pass \
+  bank_c0_t2_bound11:bank_pipeline:AGE_LIMIT=2,UPDATE_BOUND=11,KEEP_LATENCY=false:fail=latency \
+  bank_c0_t3:bank_pipeline:AGE_LIMIT=3,UPDATE_BOUND=13,KEEP_LATENCY=false:pass \
+  bank_c0_t3_bound12:bank_pipeline:AGE_LIMIT=3,UPDATE_BOUND=12,KEEP_LATENCY=false:fail=latency \
+  bank_c0_t4:bank_pipeline:AGE_LIMIT=4,UPDATE_BOUND=14,KEEP_LATENCY=false:pass \
+  bank_c0_t4_bound13:bank_pipeline:AGE_LIMIT=4,UPDATE_BOUND=13,KEEP_LATENCY=false:fail=latency \
+  bank_c0_t5:bank_pipeline:AGE_LIMIT=5,UPDATE_BOUND=16,KEEP_LATENCY=false:pass \
+  bank_c0_t5_bound15:bank_pipeline:AGE_LIMIT=5,UPDATE_BOUND=15,KEEP_LATENCY=false:fail=latency \
+  bank_c0_t6:bank_pipeline:AGE_LIMIT=6,UPDATE_BOUND=18,KEEP_LATENCY=false:pass \
+  bank_c0_t6_bound17:bank_pipeline:AGE_LIMIT=6,UPDATE_BOUND=17,KEEP_LATENCY=false:fail=latency \
+  bank_c0_t7:bank_pipeline:AGE_LIMIT=7,UPDATE_BOUND=20,KEEP_LATENCY=false:pass \
+  bank_c0_t7_bound19:bank_pipeline:AGE_LIMIT=7,UPDATE_BOUND=19,KEEP_LATENCY=false:fail=latency
 
 .PHONY: model
 model: SHELL := /bin/bash
