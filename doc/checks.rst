@@ -1,8 +1,8 @@
 Multicast group table: checks
 =============================
 
-The multicast group table has five signed-off designs: stepping A0, stepping
-B0 and three full layouts of B0's RTL. Sign-off judges each of them on its
+The multicast group table has six signed-off designs: stepping A0, stepping
+B0, three full layouts of B0's RTL, and stepping C0. Sign-off judges each of them on its
 own configuration in signoff/ and leaves a few items to the project, which
 checks them with its own scripts. CI runs the part of both that needs no
 routed layout.
@@ -17,8 +17,8 @@ and 6 sign-off jobs. That covers:
 
 * sign-off's source checks (lock, design, testbench, coverage and mutants)
   on A0, and the lock, design and testbench groups on B0's patched sources,
-  on the 1.0 GHz grade, on the new layout of B0 and on the derivative
-  outline,
+  on the 1.0 GHz grade, on the new layout of B0, on the derivative
+  outline and on C0's patched sources,
 * synthesis and the layout flow through placement, with its floorplan and
   scan check (``pnr-check``) and that check's broken case,
 * the equivalence of the placed netlist with the RTL, with the scan enable
@@ -76,7 +76,7 @@ pnr`` and ``make build/pnr/place.v`` must come first. The scan check reads
 ``build/pnr/place.v`` unless ``SCAN_NETLIST`` names another netlist, such as
 the routed one.
 
-``make signoff`` runs the checks on all five routed designs, and the loop
+``make signoff`` runs the checks on all six routed designs, and the loop
 check runs on each routed database (``LOOP_STAGE=final``):
 
 ================== ============================ ======================================
@@ -94,6 +94,8 @@ New layout of B0   ``LP_CHECKS`` (tools/lp.mk)  ``make lp-checks``
 Derivative outline ``CP_CHECKS``                ``make cp-checks``, and ``make
                    (tools/compact.mk) in        cp-check`` with B0's pin order
                    build/b0_compact
+C0                 ``C0_CHECKS`` (Makefile),    ``make c0-checks``, from ``make
+                   C0's RTL and folders         signoff-c0``
 ================== ============================ ======================================
 
 Other checks and proofs

@@ -436,6 +436,49 @@ ports keep their budgets and their registers.
 The insertion figures are ``make handoff-a0`` and ``make handoff-b0``'s
 measurements, and the others are sign-off's.
 
+Stepping C0
+-----------
+
+C0 changes nothing for integration. It has B0's ports, pin places and order,
+supply pins and outline, and B0's clock tree but for four flops on one of
+the engine's leaf nets, which sign-off's frozen check holds against B0's
+final DEF (run 60). ``make handoff-c0`` holds its pins to the table above.
+Its timing and power are B0's within 0.2 ps and 0.01 mW:
+
+=============================== ================ ================
+Figure                          B0 (run 15)      C0 (run 60)
+=============================== ================ ================
+Setup slack, func, SS           +73.1 ps         +72.9 ps
+Hold slack, FF                  +13.3 ps         +13.2 ps
+Port register skew, SS          39.6 ps          39.6 ps
+Power at the workload           81.0 mW          81.0 mW
+Static IR drop                  1.13%            1.13%
+=============================== ================ ================
+
+For software, C0 adds the AGE command (opcode 5), which sets the number of
+cycles that an update access waits at a busy bank before it is served ahead
+of the lookups (:doc:`interface`, Update age threshold). The threshold is 1
+to 7, and reset sets it to 4, where C0 behaves as B0 in every cycle. It goes
+in bits 19:16 of the command's header, and the one-beat response returns the
+threshold in effect in the same bits, with status 0, or 4 for a value of 0 or
+8 to 15, or 2 for a packet of the wrong length. A reset returns the threshold
+to 4, so software sends AGE again after every reset. A lower threshold ends
+updates sooner at a busy bank, and a higher one leaves the bank to lookups for
+longer:
+
+========= ===== ===== ===== ===== ===== ===== =====
+Threshold 1     2     3     4     5     6     7
+========= ===== ===== ===== ===== ===== ===== =====
+Worst     11    12    13    14    16    18    20
+update
+latency
+========= ===== ===== ===== ===== ===== ===== =====
+
+The latency is in cycles from the command's start beat to its response, on a
+bank that lookups ask in every cycle. Thresholds 6 and 7 go past the
+16 cycles that the specification allows B0, and A0 and B0 answer AGE with
+status 1 (unknown opcode).
+
 B0's 1.0 GHz grade
 ------------------
 
@@ -731,13 +774,14 @@ measurements, and the others are sign-off's.
 Views and how to rebuild them
 -----------------------------
 
-``make handoff`` writes the views of all five designs: A0's into
+``make handoff`` writes the views of all six designs: A0's into
 build/handoff/a0/, B0's into build/handoff/b0/, the grade's into
-build/handoff/b0_1ghz/, the new layout's into build/handoff/b0_lp/ and the
-derivative outline's into build/handoff/b0_compact/. Each level's views come
-from its routed database, DEF and GDS (final.odb, final.def and final.gds in
-build/pnr, build/b0/pnr, build/b0_1ghz/pnr, build/b0_lp/pnr and
-build/b0_compact/pnr), which are read and never rebuilt, and make stops if
+build/handoff/b0_1ghz/, the new layout's into build/handoff/b0_lp/, the
+derivative outline's into build/handoff/b0_compact/ and C0's into
+build/handoff/c0/. Each level's views come from its routed database, DEF and
+GDS (final.odb, final.def and final.gds in build/pnr, build/b0/pnr,
+build/b0_1ghz/pnr, build/b0_lp/pnr, build/b0_compact/pnr and build/c0/pnr),
+which are read and never rebuilt, and make stops if
 one of them is missing. The views are not committed.
 
 ============================== ==================================================
@@ -762,10 +806,11 @@ installation.
 ============================== =====================================================
 Target                         What it does
 ============================== =====================================================
-``make handoff``               the views and read-back checks of all five designs
+``make handoff``               the views and read-back checks of all six designs
 ``make handoff-a0``            A0's views and checks (``handoff-b0`` for B0,
-                               ``handoff-b0_1ghz`` for the grade, ``handoff-b0_lp``
-                               and ``handoff-b0_compact`` for the other two)
+                               ``handoff-b0_1ghz`` for the grade, ``handoff-b0_lp``,
+                               ``handoff-b0_compact`` and ``handoff-c0`` for the
+                               other three)
 ``make handoff-views-a0``      A0's views only (``handoff-views-b0`` and so on)
 ``make handoff-check-a0``      the read-back checks on A0's views (``-b0`` and so
                                on)
@@ -855,12 +900,13 @@ B0                 +4.5 ps                +13.3 ps (run 15)
 Grade              +4.0 ps                +14.8 ps (run 21)
 New layout of B0   +13.0 ps               +20.4 ps (run 40)
 Derivative outline +9.6 ps                +20.2 ps (run 54)
+C0                 +4.4 ps                +13.2 ps (run 60)
 ================== ====================== ======================
 
 The read-back figures are ``make handoff``'s on those runs' layouts, and
 every release checkout since release 1.1 printed the same for the designs
-that it held (above). Stepping C0's read-back and sign-off hold at FF are
-not recorded yet.
+that it held (above). Stepping C0's views read back +4.4 ps at FF against
++13.2 ps at sign-off (run 60), the same gap as B0's.
 
 The layout is the same in both figures. What differs is the SDC. The views'
 SDC of mode ``func`` holds what sdc/multicast_table.sdc sets in the layout

@@ -259,6 +259,12 @@ Known weaknesses
   grant register masks the flag in the next cycle, so no test can catch it.
 * The AGE response is checked with the sink always ready, and with it never
   ready around a reset. Other back-pressure is left to the model comparison.
+* Thresholds 6 and 7 take updates past the 16 cycles that the specification
+  allows B0 (18 and 20 cycles). That is the trade that software chooses.
+* At threshold 1 an update takes a lane's slot sooner, so a lane alone at its
+  bank can see a lookup leave 8 cycles after it was presented with only three
+  lookups in a row (doc/interface.rst, Update latency). The testbench checks
+  such lookups against the model only.
 
 Layout
 ------
@@ -284,4 +290,6 @@ B0's workload at the reset threshold (up to ``workload_end_ns``). It adds two
 goals for the ECO: at most 538 cells moved (1% of B0's 53,883 cells) and a
 worst update latency at the reset threshold of 16 cycles over all runs. Its
 ``[frozen]`` table keeps B0's ports, pins, pin order, outline and clock tree,
-with the four new registers as the only change to the tree.
+with the four new registers as the only change to the tree. Run 60 gave
+SIGNOFF PASS on the layout of commit 46d28a2 with ``--record``
+(runs/10_eco_c0.rst).

@@ -6,7 +6,7 @@ corner (0.63 V, 100 C) in ps, and hold is at FF for the sign-off runs.
 Placement runs use ideal clocks and estimated wires, so their hold figure is
 only a first look. Overflow is global routing's, in tracks, and DRC counts
 the markers beyond those that stock blocks show. runs/signoff.csv holds the
-figures that sign-off recorded for runs 12, 15, 21, 40 and 54. Runs 18 to 21 are the
+figures that sign-off recorded for runs 12, 15, 21, 40, 54 and 60. Runs 18 to 21 are the
 1.0 GHz grade of B0, timed at 1.0 ns; their global-route figures are in
 runs/07_grade_1ghz.rst. Runs 25 to 40 are the new layout of B0 for power and
 area, and runs 41 to 44 are release 1.2; the rows here are the runs that decided something, flow figures for the
@@ -15,7 +15,7 @@ database), and every trial is in runs/08_b0_power_area.rst. Runs 45 to 54
 are B0 in the derivative outline (runs/09_b0_compact.rst), with flow
 figures for the trials in the same way. Runs 55 to 59 are release 1.3 (doc/release.rst), on
 the same files as runs 12, 15, 21, 40 and 54, whose overflow and area they
-repeat. Runs 45 to 48 ran on the files that
+repeat. Run 60 is stepping C0 by ECO on B0's database (runs/10_eco_c0.rst). Runs 45 to 48 ran on the files that
 were then committed as 33ea5de, with the settings that their rows name. Each record is in the file named in
 the last column.
 
@@ -552,3 +552,13 @@ the last column.
      - 0
      - 7,019 in cells
      - :doc:`09_b0_compact`
+   * - 60
+     - 46d28a2
+     - C0 sign-off (GDS)
+     - +72.9
+     - 0
+     - +13.2
+     - n/a
+     - 0
+     - 7,619 in cells
+     - :doc:`10_eco_c0`
