@@ -33,6 +33,8 @@ These are the times that CI took on this machine:
 ========== =========== ======================================================
 Commit     Time        Conditions
 ========== =========== ======================================================
+46d28a2    18 minutes  clean checkout, empty HOME, with C0's groups, and with
+                       release 1.4's layouts building beside it
 6a053c4    14 minutes  clean checkout, machine otherwise idle, empty HOME
 42dfada    21 minutes  empty HOME, with the derivative outline's groups
 10f3f76    18 minutes  before the derivative outline's groups were added
