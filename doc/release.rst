@@ -3,10 +3,109 @@ Releases
 
 A release of the multicast group table is a clean checkout of one commit
 that gives SIGNOFF PASS with the release bars for every design in it.
-Release 1.3 (commit 93b04fd, runs 55 to 59) holds all five designs, release
+Release 1.4 (commit 46d28a2, runs 61 to 66) holds all six designs, release
+1.3 (commit 93b04fd, runs 55 to 59) the first five, release
 1.2 (66dfc6f, runs 41 to 44) the first four, release 1.1 (21bbdf8, runs 22
 to 24) A0, B0 and the grade, and release 1.0 (636b3c6, runs 16 and 17) A0
 and B0.
+
+Release 1.4
+-----------
+
+Release 1.4 adds stepping C0 (level ``multicast_table_c0``) to release 1.3's
+five designs. C0 makes B0's aging threshold a configuration register, 1 to 7
+cycles and 4 after reset, which the new AGE command sets, and it is a
+functional ECO on B0's routed database, which stays frozen (eco/C0.rst,
+doc/plan.rst, Stepping C0). It gave SIGNOFF PASS with ``--record`` on the
+layout of commit 46d28a2 in the project's build (run 60) before the release.
+No RTL, constraint or floorplan of the five earlier designs was changed.
+
+All six were signed off from a clean checkout of commit 46d28a2 by ``make
+signoff SIGNOFF_ARGS=--release``, which rebuilt A0 to GDS, B0 by its patch on
+A0's database, C0 by its patch on B0's, and the grade, the new layout and the
+derivative outline by their own synthesis and layout; compared the five
+released layouts' DEF and netlist files with runs/release.sha256 (all ten
+OK); ran the six sign-offs with the release bars in two lanes, A0, B0 and the
+derivative outline in one and the grade, the new layout and C0 in the other;
+proved the routed netlists of B0, the new layout and the derivative outline
+equal to B0's RTL and C0's equal to C0's RTL (EQUIVALENT, with the scan
+enable low); and ran the own checks on all six routed designs (runs 61 to
+66, 195 minutes from the checkout to the last verdict, with CI running
+beside the builds). The checkout stood beside the locked copy, so sign-off's
+lock check ran and passed on each level.
+Every own check passed on all six, and the derivative's floorplan check with
+B0's pin order on each edge.
+
+========== ==================================== ================================
+Design     What it is                           Verdict
+========== ==================================== ================================
+A0         the first stepping, RTL frozen at    SIGNOFF PASS, 29 passed, with the
+           e271ce3                              release bars (run 61)
+B0         A0 with the bounded-update rule, by  SIGNOFF PASS, 30 passed, with the
+           ECO on A0's routed database          release bars (run 62)
+B0 1.0 GHz B0's RTL in full at 1.0 ns, dropped  SIGNOFF PASS, 30 passed, with the
+           into B0's place                      release bars (run 63)
+B0, new    B0's RTL in full at 900 MHz for      SIGNOFF PASS, 30 passed, with the
+layout     power and area, dropped into B0's    release bars (run 64)
+           place
+B0,        B0's RTL in full at 900 MHz in the   SIGNOFF PASS, 30 passed, with the
+derivative derivative die, 15% shorter          release bars (run 65)
+outline
+C0         B0 with a programmable age           SIGNOFF PASS, 30 passed, with the
+           threshold, by ECO on B0's routed     release bars (run 66)
+           database
+========== ==================================== ================================
+
+The record check passed on each level (16 of 16 figures on the first five,
+25 of 25 on C0), so the figures of runs 12, 15, 21, 40, 54 and 60 in
+runs/signoff.csv came out the same to the digits recorded. The DEF and
+netlist files of the first five were those of runs/release.sha256 (all ten
+OK before the sign-offs), and C0's were byte for byte run 60's in the
+project's build. ``make release-digests`` in the release checkout then added
+C0's two digests to runs/release.sha256, and the other ten lines are
+unchanged. The release is tagged v1.4 at 46d28a2. The builds took 34 minutes,
+and each sign-off with its proof and checks took 47 to 58 minutes in its
+lane (A0 57, B0 50, the derivative 47, the grade 58, the new layout 49 and
+C0 53 minutes).
+
+C0's views were written and read back in the project's build on run 60's
+files (``make handoff-c0``, PASS), not in the release checkout. They read
++4.4 ps of hold at FF on their own SDC against +13.2 ps at sign-off, the
+same gap as B0's, and doc/integration.rst says which figure an integrator
+timing from the views sees and why. The README cites commit 46d28a2 for
+C0's verdict and runs 60 and 66.
+
+The commits after 46d28a2 change documents, the Murphi model and the
+tools' README: the model takes C0's threshold and proves its bounds
+(doc/model_check.rst), and none of them is read by the sign-offs.
+
+What stays open in 1.4
+~~~~~~~~~~~~~~~~~~~~~~
+
+No limit of the specification is missed at the reset threshold, no check is
+waived, and signoff/pending and tb/pending list nothing. The points of
+release 1.3 stand for its five designs. For C0:
+
+* Thresholds 6 and 7 take an update past the 16 cycles that the
+  specification sets for B0 (18 and 20 cycles on a saturated bank). The
+  specification states it as the trade that software chooses, and the goal
+  of 16 holds at the reset threshold (14).
+* An update access delays lookups at its bank. At threshold 1 a lane alone
+  at its bank sees a lookup leave 8 cycles after it was presented with only
+  three lookups in a row. The specification counts an update access as a
+  bank conflict, which the requirements do not settle, and the testbench
+  checks such lookups against the model only.
+* The random runs never change the threshold, so random traffic at
+  thresholds other than 4 comes from the workload's phases at 1 and 7 alone,
+  and 2, 3, 5 and 6 are seen on a saturated bank only.
+* The model has no AGE command. That the threshold can't change while an
+  update waits is read from the RTL, and the model fixes the threshold for
+  a run.
+* A mutant that lets ``age`` wrap from 7 to 0 can't be caught: by
+  reasoning, the wrap falls in the cycle after an urgent grant, which the
+  switch's grant register masks.
+* The hand-off SDC still drives no input, on purpose, so the views read
+  about 9 ps less hold at FF than sign-off on A0, B0 and C0.
 
 Release 1.3
 -----------

@@ -147,6 +147,10 @@ pipeline model proves at each threshold and fails one cycle below
 (``make model``, doc/model_check.rst, Stepping C0). The later workload phases draw new random
 numbers, so their lookups differ from 5.593 partly by chance.
 
+Release 1.4 rebuilt the same DEF and netlist files from a clean checkout of
+46d28a2 and gave SIGNOFF PASS with the release bars (run 66, 30 passed, the
+record check 25 of 25).
+
 Checked outside sign-off, on the same layout: the equivalence checker proved
 the routed C0 netlist equal to C0's RTL with the scan enable low (``make
 c0-equiv-layout``, EQUIVALENT), and the same netlist against B0's RTL was

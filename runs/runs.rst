@@ -15,7 +15,9 @@ database), and every trial is in runs/08_b0_power_area.rst. Runs 45 to 54
 are B0 in the derivative outline (runs/09_b0_compact.rst), with flow
 figures for the trials in the same way. Runs 55 to 59 are release 1.3 (doc/release.rst), on
 the same files as runs 12, 15, 21, 40 and 54, whose overflow and area they
-repeat. Run 60 is stepping C0 by ECO on B0's database (runs/10_eco_c0.rst). Runs 45 to 48 ran on the files that
+repeat. Run 60 is stepping C0 by ECO on B0's database (runs/10_eco_c0.rst),
+and runs 61 to 66 are release 1.4 on the same files as runs 12, 15, 21, 40,
+54 and 60. Runs 45 to 48 ran on the files that
 were then committed as 33ea5de, with the settings that their rows name. Each record is in the file named in
 the last column.
 
@@ -555,6 +557,66 @@ the last column.
    * - 60
      - 46d28a2
      - C0 sign-off (GDS)
+     - +72.9
+     - 0
+     - +13.2
+     - n/a
+     - 0
+     - 7,619 in cells
+     - :doc:`10_eco_c0`
+   * - 61
+     - 46d28a2
+     - A0 release 1.4 sign-off (GDS)
+     - +134
+     - 0
+     - +13.6
+     - 28
+     - 0
+     - 30,030
+     - :doc:`08_b0_power_area`
+   * - 62
+     - 46d28a2
+     - B0 release 1.4 sign-off (GDS)
+     - +73.1
+     - 0
+     - +13.3
+     - n/a
+     - 0
+     - 30,084
+     - :doc:`08_b0_power_area`
+   * - 63
+     - 46d28a2
+     - grade release 1.4 sign-off (GDS)
+     - +26.2
+     - 0
+     - +14.8
+     - 25
+     - 0
+     - 29,934
+     - :doc:`08_b0_power_area`
+   * - 64
+     - 46d28a2
+     - new layout release 1.4 sign-off (GDS)
+     - +84.5
+     - 0
+     - +20.4
+     - 44
+     - 0
+     - 6,941 in cells
+     - :doc:`08_b0_power_area`
+   * - 65
+     - 46d28a2
+     - derivative release 1.4 sign-off (GDS)
+     - +97.9
+     - 0
+     - +20.2
+     - 24
+     - 0
+     - 7,019 in cells
+     - :doc:`09_b0_compact`
+   * - 66
+     - 46d28a2
+     - C0 release 1.4 sign-off (GDS)
      - +72.9
      - 0
      - +13.2
