@@ -382,6 +382,21 @@ the new value from cycle p+1, which is also the first cycle of its response.
 An access that waits in p+1 or later is compared with the new value. AGE
 uses no bank, so it meets no lookup and changes no row.
 
+================================= ============================= ===============================
+Event                             Threshold register            Update accesses
+================================= ============================= ===============================
+good AGE, packet ends in p        new value from p+1            none waits in p; the next
+                                                                command ages against it
+AGE sent while a command is in    unchanged until the AGE is    the waiting access keeps the
+progress                          taken after that command's    old value to its end
+                                  last response beat
+reset, ``rst_n`` low from t to u  4 at the end of every cycle   dropped with the command in
+                                  from t+1 to u                 progress; the first access
+                                                                after reset ages against 4
+AGE whose packet would end in t+1 4 (the reset wins), no        none
+                                  response
+================================= ============================= ===============================
+
 No update access can be waiting when an AGE is checked, because the engine
 runs one command at a time and takes no beat while a command is in progress.
 An AGE sent while a JOIN waits at a saturated bank is held at ``config_in``
