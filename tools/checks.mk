@@ -4,7 +4,7 @@ CHECK_THREADS ?= 3
 KIT_CELLS     := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 KIT_SEQ       := $(KIT_CELLS)/asap7sc7p5t_SEQ_RVT_TT_220101.v
 KIT_LEFS      := $(ASAP7)/lef/asap7_tech_1x_201209.lef \
-                 $(foreach vt,R L SL,$(ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(ASAP7)/lef/fakeram_256x128.lef
+                 $(foreach vt,R L SL,$(ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(ASAP7)/lef/$(SRAM_MACRO).lef
 
 # Layout inputs. SCAN_NETLIST is shared with equiv-scan, where it has no default.
 scan_netlist  = $(or $(SCAN_NETLIST),$(PNR_DIR)/place.v)
@@ -27,13 +27,13 @@ LOOP_MARGIN     ?= 30
 
 checks:
 	@status=0; for check in scan xreset latency vt clock tree loop; do \
-	  $(MAKE) --no-print-directory check-$$check || { status=1; echo "check-$$check: FAIL"; }; \
+	  $(SUBMAKE) --no-print-directory check-$$check || { status=1; echo "check-$$check: FAIL"; }; \
 	done; exit $$status
 
 # Each bad case must fail, and with its own FAIL line, not because something could not run.
 checks-bad:
 	@status=0; for check in scan xreset latency vt clock tree loop; do \
-	  $(MAKE) --no-print-directory check-$$check-bad || status=1; \
+	  $(SUBMAKE) --no-print-directory check-$$check-bad || status=1; \
 	done; exit $$status
 
 # expect_fail: log name, FAIL text, command
@@ -52,7 +52,7 @@ endef
 # Yosys leaves out, is the kit's own model.
 $(CHECKS_DIR)/cells/cells.v:
 	@mkdir -p $(dir $@)
-	yosys -q -l $(CHECKS_DIR)/cells/yosys.log -p "$(foreach lib,$(filter-out %fakeram_256x128.lib,$(SCAN_LIBS)),read_liberty -ignore_miss_func $(lib);) write_verilog -noattr $@"
+	yosys -q -l $(CHECKS_DIR)/cells/yosys.log -p "$(foreach lib,$(filter-out %$(SRAM_MACRO).lib,$(SCAN_LIBS)),read_liberty -ignore_miss_func $(lib);) write_verilog -noattr $@"
 	sed -n '/^primitive altos_latch /,/^endprimitive/p; /^module ICGx1_ASAP7_75t_R /,/^endmodule/p' \
 	    $(KIT_SEQ) > $(CHECKS_DIR)/cells/clock_gate.v
 	@grep -q '^module ICGx1_ASAP7_75t_R' $(CHECKS_DIR)/cells/clock_gate.v || { echo "no clock gate model in $(KIT_SEQ)"; exit 1; }
@@ -64,7 +64,7 @@ define scan_shift
 	$(PYTHON) scripts/scan_chains.py trace $(1) --chains $(2)/chains.json --sim-netlist $(2)/netlist.v --cycles $(2)/cycles
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN --timescale 1ns/1ps \
 	    -j $(CHECK_THREADS) --top-module scan_tb -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0" -Mdir $(2)/obj -o ../shift \
-	    tests/scan_tb.sv $(2)/netlist.v sim/fakeram_256x128.v $(CHECKS_DIR)/cells/cells.v \
+	    tests/scan_tb.sv $(2)/netlist.v sim/$(SRAM_MACRO).v $(CHECKS_DIR)/cells/cells.v \
 	    $(CHECKS_DIR)/cells/clock_gate.v > $(2)/build.log 2>&1 || { tail -20 $(2)/build.log; exit 1; }
 	$(2)/shift +cycles=$$(cat $(2)/cycles) > $(2)/shift.log 2>&1 || { tail -20 $(2)/shift.log; exit 1; }
 	@$(PYTHON) scripts/scan_chains.py compare --chains $(2)/chains.json --log $(2)/shift.log | tee $(2)/result.txt; \
@@ -84,11 +84,11 @@ check-scan-bad: $(CHECKS_DIR)/cells/cells.v
 	echo "swapping the scan inputs on nets $$1 and $$2"; \
 	sed -e "s/\.SI($$1)/.SI(@swap@)/" -e "s/\.SI($$2)/.SI($$1)/" -e "s/\.SI(@swap@)/.SI($$2)/" \
 	    $(scan_netlist) > $(CHECKS_DIR)/scan_bad/swapped.v
-	$(call expect_fail,check-scan-bad,FAIL scan shift,$(MAKE) --no-print-directory check-scan \
+	$(call expect_fail,check-scan-bad,FAIL scan shift,$(SUBMAKE) --no-print-directory check-scan \
 	    SCAN_NETLIST=$(CHECKS_DIR)/scan_bad/swapped.v CHECKS_SCAN_DIR=scan_bad/run)
 
 # Control outputs from an unknown start, four-state in poppy
-xreset_run = poppy sim -f $(1) sim/fakeram_256x128.v $(KIT_SEQ) -nospecify tests/xreset_tb.sv --top xreset_tb --seed 1
+xreset_run = poppy sim -f $(1) sim/$(SRAM_MACRO).v $(KIT_SEQ) -nospecify tests/xreset_tb.sv --top xreset_tb --seed 1
 
 check-xreset:
 	@mkdir -p $(CHECKS_DIR)/xreset
@@ -106,7 +106,7 @@ check-xreset-bad:
 	$(call expect_fail,check-xreset-bad,FAIL xreset,$(call xreset_run,$(CHECKS_DIR)/xreset_bad/rtl.f))
 
 # Lookup latency without bank conflicts, in poppy
-latency_run = poppy sim -f $(CHECK_RTL_LIST) sim/fakeram_256x128.v $(KIT_SEQ) -nospecify tests/latency_tb.sv \
+latency_run = poppy sim -f $(CHECK_RTL_LIST) sim/$(SRAM_MACRO).v $(KIT_SEQ) -nospecify tests/latency_tb.sv \
     --top latency_tb --seed 1 +limit=$(1)
 
 check-latency:
@@ -136,7 +136,7 @@ check-clock-bad:
 	$(call expect_fail,check-clock-bad,FAIL clock,$(call clock_run,1))
 
 # Shape of the clock tree: root, trunk and taps, and the SRAMs' leaf nets; the trunk's wires once routed
-tree_run = $(PYTHON) scripts/clock_tree_check.py $(1) --lef $(ASAP7)/lef/fakeram_256x128.lef \
+tree_run = $(PYTHON) scripts/clock_tree_check.py $(1) --lef $(ASAP7)/lef/$(SRAM_MACRO).lef --macro $(SRAM_MACRO) \
     $(if $(filter route final,$(2)),--routed)
 
 check-tree:

@@ -12,7 +12,7 @@ SCAN_LIBS ?= $(foreach vt,LVT RVT SLVT, \
     $(ASAP7)/lib/NLDM/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
     $(ASAP7)/lib/NLDM/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
     $(ASAP7)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
-    $(ASAP7)/lib/NLDM/fakeram_256x128.lib
+    $(ASAP7)/lib/NLDM/$(SRAM_MACRO).lib
 
 comma := ,
 space := $(subst ,, )

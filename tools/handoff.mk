@@ -9,7 +9,7 @@ HANDOFF_CORNERS  := SS TT FF
 HANDOFF_MODES    := func shift
 HANDOFF_UNTIMED  := scan_en
 
-handoff_steppings := a0 b0 b0_1ghz b0_lp b0_compact c0
+handoff_steppings := a0 b0 b0_1ghz b0_lp b0_compact c0 c0_ram64
 handoff_pnr_a0 = $(HANDOFF_A0_PNR)
 handoff_pnr_b0 = $(HANDOFF_B0_PNR)
 handoff_pnr_b0_1ghz = $(G1_PNR_DIR)
@@ -18,6 +18,10 @@ handoff_env_b0_1ghz = FUNC_PERIOD_PS=$(G1_PERIOD)
 handoff_pnr_b0_lp = $(LP_PNR_DIR)
 handoff_pnr_b0_compact = $(CP_PNR_DIR)
 handoff_pnr_c0 = $(C0_PNR_DIR)
+handoff_pnr_c0_ram64 = $(R64_PNR_DIR)
+# two 256x64 SRAMs a bank: the layout's settings name the macro, and the read-back reads its views
+handoff_settings_c0_ram64 = PNR_EXTRA_SETTINGS=$(R64_SETTINGS)
+handoff_view_c0_ram64 = VIEW_MACRO=fakeram_256x64
 # the derivative outline's pins have a table of their own in doc/integration.rst
 handoff_pin_level_b0_compact = --level b0_compact
 handoff_laypnr   = PNR_THREADS=$(HANDOFF_THREADS) $(LAYPNR) -exit -no_init -no_splash -threads $(HANDOFF_THREADS)
@@ -26,7 +30,7 @@ handoff_openroad = $(OPENROAD) -exit -no_init -no_splash -threads $(HANDOFF_THRE
 .PHONY: handoff handoff-check-bad $(foreach kind,handoff handoff-views handoff-check,$(handoff_steppings:%=$(kind)-%))
 
 # one stepping at a time, to stay within the thread count
-handoff: handoff-a0 handoff-b0 handoff-b0_1ghz handoff-b0_lp handoff-b0_compact handoff-c0
+handoff: handoff-a0 handoff-b0 handoff-b0_1ghz handoff-b0_lp handoff-b0_compact handoff-c0 handoff-c0_ram64
 .NOTPARALLEL: handoff
 
 # The routed database is read, never rebuilt here: A0's is signed off, B0's comes from its own ECO run, and the
@@ -39,13 +43,13 @@ $(handoff_steppings:%=handoff-views-%): handoff-views-%:
 	mkdir -p $(HANDOFF_ROOT)/$* $(HANDOFF_WORK)/$*/logs
 	@for mode in $(HANDOFF_MODES); do \
 	  echo "handoff-$*: SDC of mode $$mode"; \
-	  $(handoff_env_$*) PNR_DIR=$(handoff_pnr_$*) PNR_SDC=$(PNR_SDC) HANDOFF_DIR=$(HANDOFF_ROOT)/$* HANDOFF_WORK=$(HANDOFF_WORK)/$* \
+	  $(handoff_env_$*) $(handoff_settings_$*) PNR_DIR=$(handoff_pnr_$*) PNR_SDC=$(PNR_SDC) HANDOFF_DIR=$(HANDOFF_ROOT)/$* HANDOFF_WORK=$(HANDOFF_WORK)/$* \
 	    HANDOFF_MODE=$$mode $(handoff_laypnr) flow/handoff_sdc.tcl > $(HANDOFF_WORK)/$*/logs/sdc_$$mode.log 2>&1 \
 	    || { tail -n 20 $(HANDOFF_WORK)/$*/logs/sdc_$$mode.log; exit 1; }; \
 	done
 	@for corner in $(HANDOFF_CORNERS); do \
 	  echo "handoff-$*: views at $$corner"; \
-	  PNR_DIR=$(handoff_pnr_$*) HANDOFF_DIR=$(HANDOFF_ROOT)/$* HANDOFF_WORK=$(HANDOFF_WORK)/$* \
+	  $(handoff_settings_$*) PNR_DIR=$(handoff_pnr_$*) HANDOFF_DIR=$(HANDOFF_ROOT)/$* HANDOFF_WORK=$(HANDOFF_WORK)/$* \
 	    HANDOFF_SDC=$(HANDOFF_ROOT)/$*/multicast_table.func.sdc HANDOFF_CORNER=$$corner \
 	    $(handoff_laypnr) flow/handoff.tcl > $(HANDOFF_WORK)/$*/logs/views_$$corner.log 2>&1 \
 	    || { tail -n 20 $(HANDOFF_WORK)/$*/logs/views_$$corner.log; exit 1; }; \
@@ -57,6 +61,7 @@ $(handoff_steppings:%=handoff-views-%): handoff-views-%:
 # netlist's timing on the SPEF, and the pin table of doc/integration.rst
 define handoff_check
 	@views=$(HANDOFF_ROOT)/$(1); work=$(HANDOFF_WORK)/$(1); mkdir -p $$work/logs; status=0; \
+	export $(or $(handoff_view_$(1)),VIEW_MACRO=); \
 	$(PYTHON) scripts/view_pins.py --top multicast_table --lef $$views/multicast_table.lef \
 	  $(foreach corner,$(HANDOFF_CORNERS),--lib $$views/multicast_table_$(corner).lib) \
 	  --pins $$views/multicast_table.pins --netlist $$views/multicast_table.v \
@@ -147,7 +152,7 @@ handoff-pin-table:
 
 # The README's picture of the routed layout: SRAM row, registers by unit, clock nets and pins
 handoff_picture_lefs := $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-  $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef
+  $(FLOW_HOME)/platforms/asap7/lef/$(SRAM_MACRO).lef
 
 .PHONY: pnr-summary-picture
 pnr-summary-picture: $(HANDOFF_WORK)/layout.png

@@ -117,7 +117,7 @@ pnr-layout: pnr-gds pnr-final-picture
 
 asap7_dir := $(FLOW_HOME)/platforms/asap7
 pnr_gds_lefs := $(asap7_dir)/lef/asap7_tech_1x_201209.lef \
-  $(foreach vt,R L SL,$(asap7_dir)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(asap7_dir)/lef/fakeram_256x128.lef
+  $(foreach vt,R L SL,$(asap7_dir)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(asap7_dir)/lef/$(SRAM_MACRO).lef
 pnr_gds_cells := $(foreach vt,R L SL,$(asap7_dir)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 # The SRAM has no layout in the kit and stays an empty cell.
@@ -125,7 +125,7 @@ pnr-gds: $(PNR_DIR)/final.gds
 $(PNR_DIR)/final.gds: $(PNR_DIR)/final.stamp flow/gds_merge.py
 	$(KLAYOUT) -zz -r flow/gds_merge.py -rd def=$(PNR_DIR)/final.def -rd gds=$@.part \
 	  -rd lyt=$(asap7_dir)/KLayout/asap7.lyt -rd "lefs=$(pnr_gds_lefs)" -rd "cells=$(pnr_gds_cells)" \
-	  -rd allow_empty=fakeram_256x128 > $(PNR_DIR)/logs/gds.log 2>&1 || { tail -n 20 $(PNR_DIR)/logs/gds.log; exit 1; }
+	  -rd allow_empty=$(SRAM_MACRO) > $(PNR_DIR)/logs/gds.log 2>&1 || { tail -n 20 $(PNR_DIR)/logs/gds.log; exit 1; }
 	@mv $@.part $@; tail -n 2 $(PNR_DIR)/logs/gds.log
 
 pnr-final-picture: $(PNR_DIR)/final.png

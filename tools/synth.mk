@@ -20,10 +20,10 @@ SYNTH_LIBS = $(foreach vt,$(SYNTH_VT), \
     $(ASAP7)/lib/NLDM/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
     $(ASAP7)/lib/NLDM/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
     $(ASAP7)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
-    $(ASAP7)/lib/NLDM/fakeram_256x128.lib
+    $(ASAP7)/lib/NLDM/$(SRAM_MACRO).lib
 SYNTH_LEFS = $(ASAP7)/lef/asap7_tech_1x_201209.lef \
     $(foreach vt,$(SYNTH_VT),$(ASAP7)/lef/asap7sc7p5t_28_$(vt:%VT=%)_1x_220121a.lef) \
-    $(ASAP7)/lef/fakeram_256x128.lef
+    $(ASAP7)/lef/$(SRAM_MACRO).lef
 
 # Paths in the list count from the project root or from the list's folder.
 RTL_FILES = $(shell sed -e 's|//.*||' -e 's|\#.*||' -e '/^ *+/d' $(RTL_LIST) 2>/dev/null)

@@ -1,3 +1,6 @@
+# The table's SRAM macro; the derivative with two 256x64 SRAMs a bank sets fakeram_256x64
+SRAM_MACRO ?= fakeram_256x128
+
 # The team's own tools, checked before a landing run
 TEAM_TOOLS := gatesyn laypnr poppy eqcheck
 
