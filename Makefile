@@ -7,6 +7,10 @@ export FLOW_HOME
 .PHONY: all sim function early ci ci-flow signoff clean
 all: pnr
 
+# make -n runs every line that names $(MAKE), so a sub-make sharing its line with other commands calls SUBMAKE
+SUBMAKE = $(MAKE)
+include tools/dry_run.mk
+
 include tools/tools.mk
 include tools/synth.mk
 include tools/equiv.mk
@@ -21,6 +25,7 @@ include tools/c0_layout.mk
 include tools/grade.mk
 include tools/lp.mk
 include tools/compact.mk
+include tools/ram64.mk
 include tools/mutant_proof.mk
 
 # testbench runs in Verilator, as sign-off builds them
@@ -96,13 +101,13 @@ SIGNOFF_LOGS := $(BUILD)/signoff_logs
 # of its own, and the kernel's out-of-memory killer stopped A0's sign-off, three sign-offs then holding 6 to 9 GB each.
 signoff: pnr-layout $(PNR_DIR)/place.v b0-synth b0-layout c0-synth c0-layout g1-design g1-layout lp-layout cp-layout
 	@mkdir -p $(SIGNOFF_LOGS); rm -f $(SIGNOFF_LOGS)/*.log $(SIGNOFF_LOGS)/*.status
-	@$(MAKE) --no-print-directory release-check > $(SIGNOFF_LOGS)/digests.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/digests.status
-	@{ $(MAKE) --no-print-directory signoff-a0 > $(SIGNOFF_LOGS)/a0.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/a0.status; \
-	   $(MAKE) --no-print-directory signoff-b0 > $(SIGNOFF_LOGS)/b0.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/b0.status; \
-	   $(MAKE) --no-print-directory signoff-cp > $(SIGNOFF_LOGS)/cp.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/cp.status; } & \
-	 { $(MAKE) --no-print-directory signoff-g1 > $(SIGNOFF_LOGS)/g1.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/g1.status; \
-	   $(MAKE) --no-print-directory signoff-lp > $(SIGNOFF_LOGS)/lp.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/lp.status; \
-	   $(MAKE) --no-print-directory signoff-c0 > $(SIGNOFF_LOGS)/c0.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/c0.status; } & \
+	@$(SUBMAKE) --no-print-directory release-check > $(SIGNOFF_LOGS)/digests.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/digests.status
+	@{ $(SUBMAKE) --no-print-directory signoff-a0 > $(SIGNOFF_LOGS)/a0.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/a0.status; \
+	   $(SUBMAKE) --no-print-directory signoff-b0 > $(SIGNOFF_LOGS)/b0.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/b0.status; \
+	   $(SUBMAKE) --no-print-directory signoff-cp > $(SIGNOFF_LOGS)/cp.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/cp.status; } & \
+	 { $(SUBMAKE) --no-print-directory signoff-g1 > $(SIGNOFF_LOGS)/g1.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/g1.status; \
+	   $(SUBMAKE) --no-print-directory signoff-lp > $(SIGNOFF_LOGS)/lp.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/lp.status; \
+	   $(SUBMAKE) --no-print-directory signoff-c0 > $(SIGNOFF_LOGS)/c0.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/c0.status; } & \
 	 wait; status=0; \
 	 for level in digests a0 b0 g1 lp cp c0; do \
 	   cat $(SIGNOFF_LOGS)/$$level.log; \
@@ -114,46 +119,46 @@ signoff: pnr-layout $(PNR_DIR)/place.v b0-synth b0-layout c0-synth c0-layout g1-
 signoff-a0:
 	@status=0; \
 	signoff run signoff/multicast_table.toml $(SIGNOFF_ARGS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/multicast_table || status=1; \
-	$(MAKE) checks SCAN_NETLIST=$(PNR_DIR)/final.v VT_LAYOUT=$(PNR_DIR)/final.def CLOCK_STAGE=final LOOP_STAGE=final \
+	$(SUBMAKE) checks SCAN_NETLIST=$(PNR_DIR)/final.v VT_LAYOUT=$(PNR_DIR)/final.def CLOCK_STAGE=final LOOP_STAGE=final \
 	    || status=1; \
 	exit $$status
 
 signoff-b0:
 	@status=0; \
 	signoff run signoff/multicast_table_b0.toml $(SIGNOFF_ARGS) -j $(SIGNOFF_JOBS) --out $(B0_DIR)/signoff/multicast_table_b0 || status=1; \
-	$(MAKE) b0-equiv-layout || status=1; \
-	$(MAKE) checks $(B0_CHECKS) || status=1; \
+	$(SUBMAKE) b0-equiv-layout || status=1; \
+	$(SUBMAKE) checks $(B0_CHECKS) || status=1; \
 	exit $$status
 
 signoff-c0:
 	@status=0; \
 	signoff run signoff/multicast_table_c0.toml $(SIGNOFF_ARGS) -j $(SIGNOFF_JOBS) --out $(C0_DIR)/signoff/multicast_table_c0 || status=1; \
-	$(MAKE) c0-equiv-layout || status=1; \
-	$(MAKE) checks $(C0_CHECKS) || status=1; \
+	$(SUBMAKE) c0-equiv-layout || status=1; \
+	$(SUBMAKE) checks $(C0_CHECKS) || status=1; \
 	exit $$status
 
 signoff-g1:
 	@status=0; \
 	signoff run signoff/multicast_table_b0_1ghz.toml $(SIGNOFF_ARGS) -j $(SIGNOFF_JOBS) \
 	    --out $(G1_DIR)/signoff/multicast_table_b0_1ghz || status=1; \
-	$(MAKE) g1-checks || status=1; \
+	$(SUBMAKE) g1-checks || status=1; \
 	exit $$status
 
 signoff-lp:
 	@status=0; \
 	signoff run signoff/multicast_table_b0_lp.toml $(SIGNOFF_ARGS) -j $(SIGNOFF_JOBS) \
 	    --out $(LP_DIR)/signoff/multicast_table_b0_lp || status=1; \
-	$(MAKE) lp-equiv-layout || status=1; \
-	$(MAKE) lp-checks || status=1; \
+	$(SUBMAKE) lp-equiv-layout || status=1; \
+	$(SUBMAKE) lp-checks || status=1; \
 	exit $$status
 
 signoff-cp:
 	@status=0; \
 	signoff run signoff/multicast_table_b0_compact.toml $(SIGNOFF_ARGS) -j $(SIGNOFF_JOBS) \
 	    --out $(CP_DIR)/signoff/multicast_table_b0_compact || status=1; \
-	$(MAKE) cp-equiv-layout || status=1; \
-	$(MAKE) cp-check || status=1; \
-	$(MAKE) cp-checks || status=1; \
+	$(SUBMAKE) cp-equiv-layout || status=1; \
+	$(SUBMAKE) cp-check || status=1; \
+	$(SUBMAKE) cp-checks || status=1; \
 	exit $$status
 
 # Digests of the routed layouts' DEF and netlist files as released: release-digests writes

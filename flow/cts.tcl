@@ -43,17 +43,46 @@ proc new_inst {value} {
 }
 
 set clock_net [[$block findBTerm clk] getNet]
-set sram_by_bank {}
+# SRAMs by bank, and the columns of the row west to east with the box of each
+set srams {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq $macro_master} {
     if {![regexp {bank\\?\[(\d+)\\?\]} [$inst getName] -> bank]} {
       error "no bank number in [$inst getName]"
     }
-    dict set sram_by_bank $bank $inst
+    lappend srams [list $bank [$inst getName] $inst]
   }
 }
-if {[dict size $sram_by_bank] != $bank_count} {
-  error "found [dict size $sram_by_bank] SRAMs, expected $bank_count"
+set per_bank [expr {$sram_arrangement eq "single" ? 1 : 2}]
+if {[llength $srams] != $bank_count * $per_bank} {
+  error "found [llength $srams] SRAMs, expected [expr {$bank_count * $per_bank}]"
+}
+set srams [lsort -integer -index 0 [lsort -index 1 $srams]]
+set column_box {}
+foreach entry $srams {
+  set box [[lindex $entry 2] getBBox]
+  dict lappend column_box [$box xMin] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+set column_boxes {}
+foreach x [lsort -integer [dict keys $column_box]] {
+  set boxes [dict get $column_box $x]
+  lappend column_boxes [list $x [tcl::mathfunc::min {*}[lmap b $boxes {lindex $b 1}]] \
+    [tcl::mathfunc::max {*}[lmap b $boxes {lindex $b 2}]] [tcl::mathfunc::max {*}[lmap b $boxes {lindex $b 3}]]]
+}
+if {[llength $column_boxes] != $bank_count} {
+  error "the SRAMs stand in [llength $column_boxes] columns, expected $bank_count"
+}
+
+proc sram_column {inst} {
+  set x [[$inst getBBox] xMin]
+  set column 0
+  foreach box $::column_boxes {
+    if {[lindex $box 0] == $x} {
+      return $column
+    }
+    incr column
+  }
+  error "[$inst getName] is in no column"
 }
 
 # The clock net reaches every ungated register, every clock gate and every SRAM before the tree is built.
@@ -71,9 +100,13 @@ set bank_leaf_report [open $build_dir/reports/cts.bank_leaf.rpt w]
 puts $bank_leaf_report [format "%-28s %-24s %6s %10s %10s" SRAM "leaf buffer" gates "gated" "ungated"]
 set bank_leaf_buffers {}
 set leaf_loads {}
-foreach bank [lsort -integer [dict keys $sram_by_bank]] {
-  set sram [dict get $sram_by_bank $bank]
-  set name [$sram getName]
+set leaf_column {}
+foreach entry $srams {
+  lassign $entry bank name sram
+  set leaf_name bank_clock_$bank
+  if {$per_bank == 2} {
+    append leaf_name _[lindex [split $name .] end]
+  }
   set inputs [get_pins -of_objects [get_cells $name] -filter "direction == input"]
   set loads [dict create [pin_name [$sram findITerm clk]] 1]
   set gates 0
@@ -111,8 +144,9 @@ foreach bank [lsort -integer [dict keys $sram_by_bank]] {
   set x [microns [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]]
   set y [microns [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]]
   set leaf [new_inst [insert_buffer -buffer_cell $bank_leaf_buffer -load_pins [get_pins [dict keys $loads]] \
-    -load_pins_on_diff_nets -location [list $x $y] -buffer_name bank_clock_$bank -net_name bank_clock_$bank]]
+    -load_pins_on_diff_nets -location [list $x $y] -buffer_name $leaf_name -net_name $leaf_name]]
   lappend bank_leaf_buffers $leaf
+  dict set leaf_column [$leaf getName] [expr {[sram_column $sram] / 2}]
   dict set leaf_loads [$leaf getName] [dict keys $loads]
   puts $bank_leaf_report [format "%-28s %-24s %6d %10d %10d" $name [$leaf getName] $gates $gated $registers]
 }
@@ -128,15 +162,15 @@ puts [exec cat $build_dir/reports/cts.bank_leaf.rpt]
 set pairs [expr {$bank_count / 2}]
 set tap_x {}
 for {set pair 0} {$pair < $pairs} {incr pair} {
-  set left [[dict get $sram_by_bank [expr {2 * $pair}]] getBBox]
-  set right [[dict get $sram_by_bank [expr {2 * $pair + 1}]] getBBox]
-  lappend tap_x [expr {([$left xMax] + [$right xMin]) / 2}]
+  set left [lindex $column_boxes [expr {2 * $pair}]]
+  set right [lindex $column_boxes [expr {2 * $pair + 1}]]
+  lappend tap_x [expr {([lindex $left 2] + [lindex $right 0]) / 2}]
 }
 set die [$block getDieArea]
 set centre_y [expr {([$die yMin] + [$die yMax]) / 2}]
-set row_top [[dict get $sram_by_bank 0] getBBox]
+set row_top [tcl::mathfunc::max {*}[lmap box $column_boxes {lindex $box 3}]]
 set root_x [expr {([lindex $tap_x 0] + [lindex $tap_x end]) / 2}]
-set root_y [expr {([$row_top yMax] + [$die yMax]) / 2}]
+set root_y [expr {($row_top + [$die yMax]) / 2}]
 
 set root [new_inst [insert_buffer -buffer_cell BUFx24_ASAP7_75t_L -net [$clock_net getName] \
   -location [list [microns $root_x] [microns $root_y]] -buffer_name clock_root -net_name clock_trunk]]
@@ -144,10 +178,6 @@ set trunk_net [[$root getFirstOutput] getNet]
 
 # Columns split halfway between taps. A bank leaf buffer goes to the tap of its SRAM's pair, wherever its
 # registers were placed.
-set leaf_column {}
-foreach leaf $bank_leaf_buffers bank [lsort -integer [dict keys $sram_by_bank]] {
-  dict set leaf_column [$leaf getName] [expr {$bank / 2}]
-}
 set column_sinks [lrepeat $pairs {}]
 foreach iterm [$trunk_net getITerms] {
   if {[$iterm getInst] eq $root} continue
@@ -190,8 +220,8 @@ if {[llength [$trunk_net getITerms]] != $pairs + 1} {
 # row left the outer taps about 50 ps behind the middle ones at SS.
 set half [expr {$pairs / 2}]
 set drivers {}
-set west_x [expr {[[[dict get $sram_by_bank [expr {2 * $half - 1}]] getBBox] xMin] - [to_dbu 1.0]}]
-set east_x [expr {[[[dict get $sram_by_bank [expr {2 * $half}]] getBBox] xMax] + [to_dbu 1.0]}]
+set west_x [expr {[lindex $column_boxes [expr {2 * $half - 1}] 0] - [to_dbu 1.0]}]
+set east_x [expr {[lindex $column_boxes [expr {2 * $half}] 2] + [to_dbu 1.0]}]
 foreach side {west east} columns [list [lrange $taps 0 $half-1] [lrange $taps $half end]] x [list $west_x $east_x] {
   set loads [lmap tap $columns {string cat [$tap getName] /A}]
   lappend drivers [new_inst [insert_buffer -buffer_cell BUFx24_ASAP7_75t_L -load_pins [get_pins $loads] \

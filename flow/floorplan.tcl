@@ -65,8 +65,10 @@ initialize_floorplan -site $site_name \
 source $platform_dir/openRoad/make_tracks.tcl
 
 # banks by name, west to east
-if {[llength $macros] != $bank_count} {
-  error "found [llength $macros] $macro_master instances, expected $bank_count"
+# A bank of two SRAMs has bits 0 to 63 in its instance named low and 64 to 127 in the one named high.
+set per_bank [expr {$sram_arrangement eq "single" ? 1 : 2}]
+if {[llength $macros] != $bank_count * $per_bank} {
+  error "found [llength $macros] $macro_master instances, expected [expr {$bank_count * $per_bank}]"
 }
 set bank_of {}
 foreach inst $macros {
@@ -75,16 +77,45 @@ foreach inst $macros {
     error "no bank number in $name"
   }
   set bank [scan $bank %d]
-  if {[dict exists $bank_of $bank] || $bank >= $bank_count} {
+  if {$per_bank == 2} {
+    if {![regexp {\.(low|high)$} $name -> half]} {
+      error "$name is neither the low nor the high SRAM of its bank"
+    }
+    set bank [list $bank $half]
+  }
+  if {[dict exists $bank_of $bank] || [lindex $bank 0] >= $bank_count} {
     error "bank number $bank of $name is out of range or taken twice"
   }
   dict set bank_of $bank $inst
+}
+
+# the SRAMs of each column, west to east, bottom to top
+set columns {}
+for {set column 0} {$column < $bank_count} {incr column} {
+  switch $sram_arrangement {
+    single {
+      lappend columns [list [dict get $bank_of $column]]
+    }
+    stacked {
+      lappend columns [list [dict get $bank_of [list $column low]] [dict get $bank_of [list $column high]]]
+    }
+    split {
+      set half [expr {$column < $bank_count / 2 ? "low" : "high"}]
+      set first [expr {2 * ($column % ($bank_count / 2))}]
+      lappend columns [list [dict get $bank_of [list $first $half]] [dict get $bank_of [list [expr {$first + 1}] $half]]]
+    }
+    default {
+      error "sram_arrangement $sram_arrangement is none of single, stacked and split"
+    }
+  }
 }
 
 # SRAM row: pairs face a shared channel, 2 um blocked gaps between pairs
 # The channel keeps rows of channel_min between the halos, and the west column takes what is left up to its target.
 set macro_width [[[lindex $macros 0] getMaster] getWidth]
 set macro_height [[[lindex $macros 0] getMaster] getHeight]
+set stack_gap [to_dbu $sram_stack_gap]
+set column_height [expr {$per_bank * $macro_height + ($per_bank - 1) * $stack_gap}]
 set halo_x [to_dbu $macro_halo_x]
 set halo_y [to_dbu $macro_halo_y]
 set gap [to_dbu $pair_gap]
@@ -92,7 +123,7 @@ set pairs [expr {$bank_count / 2}]
 # The row's y is a multiple of both the row height and the M4 pitch (2.16 um), so that the SRAM pins,
 # 60 nm above a multiple of 288 nm in the macro, fall on the kit's M4 tracks.
 set sram_grid [to_dbu 2.16]
-set sram_y [snap_down [expr {$core_height - [to_dbu $north_band] - $macro_height}] $sram_grid]
+set sram_y [snap_down [expr {$core_height - [to_dbu $north_band] - $column_height}] $sram_grid]
 set channel_needed [expr {[snap_down [expr {[to_dbu $channel_min] + 2 * $halo_x - 1}] $site_width] + $site_width}]
 set channel_fit [snap_down [expr {($core_width - [to_dbu $west_column] - $bank_count * $macro_width
                                    - ($pairs - 1) * $gap) / $pairs}] $site_width]
@@ -104,12 +135,15 @@ set pair_boxes {}
 for {set pair [expr {$pairs - 1}]} {$pair >= 0} {incr pair -1} {
   set right_x [snap_down [expr {$east - $macro_width}] $site_width]
   set left_x [snap_down [expr {$right_x - $channel - $macro_width}] $site_width]
-  foreach bank [list [expr {2 * $pair}] [expr {2 * $pair + 1}]] x [list $left_x $right_x] orient {MY R0} {
-    set inst [dict get $bank_of $bank]
-    $inst setOrient $orient
-    $inst setLocation $x $y
-    $inst setPlacementStatus FIRM
-    odb::dbBox_create $inst $halo_x $halo_y $halo_x $halo_y
+  foreach column [list [expr {2 * $pair}] [expr {2 * $pair + 1}]] x [list $left_x $right_x] orient {MY R0} {
+    set slot_y $y
+    foreach inst [lindex $columns $column] {
+      $inst setOrient $orient
+      $inst setLocation $x $slot_y
+      $inst setPlacementStatus FIRM
+      odb::dbBox_create $inst $halo_x $halo_y $halo_x $halo_y
+      incr slot_y [expr {$macro_height + $stack_gap}]
+    }
   }
   set pair_boxes [linsert $pair_boxes 0 [list $left_x [expr {$right_x + $macro_width}]]]
   set east [expr {$left_x - $gap}]
@@ -123,7 +157,7 @@ for {set pair 0} {$pair < $pairs - 1} {incr pair} {
   set x1 [lindex $pair_boxes $pair 1]
   set x2 [lindex $pair_boxes [expr {$pair + 1}] 0]
   if {$x2 > $x1} {
-    odb::dbBlockage_create $block $x1 [expr {$y - $halo_y}] $x2 [expr {$y + $macro_height + $halo_y}]
+    odb::dbBlockage_create $block $x1 [expr {$y - $halo_y}] $x2 [expr {$y + $column_height + $halo_y}]
   }
 }
 
@@ -211,7 +245,8 @@ foreach {name value} [list \
     die_height [to_microns $die_height] \
     start_utilization [format %.4f [expr {($cell_area + $macro_area) / ($core_width * $core_height / double($dbu) / $dbu)}]] \
     south_band [to_microns $sram_y] \
-    north_band_actual [to_microns [expr {$core_height - $sram_y - $macro_height}]] \
+    north_band_actual [to_microns [expr {$core_height - $sram_y - $column_height}]] \
+    sram_arrangement $sram_arrangement \
     west_column_actual [to_microns $west_column_width] \
     channel_width [to_microns $channel] \
     sram_row_y [to_microns $y]] {

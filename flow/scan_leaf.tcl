@@ -34,7 +34,7 @@ proc scan_leaf_head {chain} {
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
       if {[scan_leaf_is_flop $inst] && [[$iterm getMTerm] getName] eq "SI"} { return $net }
-      if {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+      if {[$iterm isInputSignal] && [regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} {
         set next [[$inst getFirstOutput] getNet]
       }
     }

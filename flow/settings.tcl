@@ -23,6 +23,10 @@ set macro_halo_x   0.54
 set macro_halo_y   1.08
 set macro_master   fakeram_256x128
 set bank_count     16
+# Each bank's SRAM is one macro, or two stacked in a column with bits 0 to 63 in the lower (stacked), or two
+# with bits 0 to 63 in the west half of the row and 64 to 127 in the east (split).
+set sram_arrangement single
+set sram_stack_gap   0.288
 
 # pins
 set pin_layer_north M5

@@ -15,6 +15,7 @@ PASS_THROUGH = re.compile(r"^(BUF|INV|CKINV|HB)")
 EPSILON = 1e-6
 # row height and M4 pitch both divide it
 SRAM_ROW_GRID = 2.16
+M4_PITCH = 0.048
 
 
 def read_settings(paths):
@@ -207,16 +208,41 @@ def check(args):
         height = die[3] - die[1]
         report.item("die_height", abs(height - want) < 0.001, f"{height:.3f} um, planned {want:.3f}")
 
-    # SRAM row
+    # SRAM row: one column of SRAMs a bank's width, west to east, each bank in one SRAM or in two
+    arrangement = settings.get("sram_arrangement", "single")
+    per_bank = 1 if arrangement == "single" else 2
     macros = sorted(((name, entry) for name, entry in placed.components.items()
-                     if entry["master"] == macro_master), key=lambda item: item[1]["x"] or 0)
+                     if entry["master"] == macro_master), key=lambda item: (item[1]["x"] or 0, item[1]["y"] or 0))
     bank_count = int(settings["bank_count"])
     macro_width, macro_height = sizes[macro_master]
-    report.item("macro_count", len(macros) == bank_count, f"{len(macros)} {macro_master}")
-    if len(macros) != bank_count or any(entry["x"] is None for _, entry in macros):
+    report.item("macro_count", len(macros) == bank_count * per_bank, f"{len(macros)} {macro_master}")
+    if len(macros) != bank_count * per_bank or any(entry["x"] is None for _, entry in macros):
         return report
-    banks = [bank_number(name) for name, _ in macros]
-    report.item("bank_order", banks == list(range(bank_count)), f"west to east {banks}")
+    by_x = defaultdict(list)
+    for name, entry in macros:
+        by_x[round(entry["x"], 3)].append((name, entry))
+    columns = [by_x[x] for x in sorted(by_x)]
+    report.item("sram_columns", len(columns) == bank_count and all(len(c) == per_bank for c in columns),
+                f"{len(columns)} columns of {sorted({len(c) for c in columns})} SRAMs")
+    if len(columns) != bank_count or any(len(c) != per_bank for c in columns):
+        return report
+
+    def half(name):
+        match = re.search(r"\.(low|high)$", name)
+        return match.group(1) if match else None
+
+    found = [[(bank_number(name), half(name)) for name, _ in column] for column in columns]
+    if arrangement == "single":
+        expected = [[(bank, None)] for bank in range(bank_count)]
+    elif arrangement == "stacked":
+        expected = [[(bank, "low"), (bank, "high")] for bank in range(bank_count)]
+    else:
+        pairs = bank_count // 2
+        expected = [[(2 * (c % pairs), side), (2 * (c % pairs) + 1, side)]
+                    for c, side in ((c, "low" if c < pairs else "high") for c in range(bank_count))]
+    report.item("bank_order", found == expected,
+                f"{arrangement}, west to east and bottom to top "
+                + " ".join("/".join(f"{b}{(h or '')[:1]}" for b, h in column) for column in found))
     if "sram_x_plan" in settings:
         planned = [float(value) for value in settings["sram_x_plan"].split()]
         placed_x = {bank_number(name): entry["x"] for name, entry in macros}
@@ -224,20 +250,33 @@ def check(args):
                  if placed_x.get(bank) is None or abs(placed_x[bank] - x) > 0.001]
         report.item("sram_positions", len(planned) == bank_count and not moved,
                     f"{len(moved)} SRAMs off the planned x {moved[:3]}")
-    orients = [entry["orient"] for _, entry in macros]
-    expected = ["FN" if index % 2 == 0 else "N" for index in range(bank_count)]
-    wrong = [f"{name} {entry['orient']}" for (name, entry), want in zip(macros, expected)
-             if entry["orient"] != want]
+    if "sram_plan" in settings:
+        # bank, half, x and y of every SRAM, as the plan gives them
+        words = settings["sram_plan"].split()
+        planned = {(int(words[i]), words[i + 1]): (float(words[i + 2]), float(words[i + 3]))
+                   for i in range(0, len(words) - 3, 4)}
+        moved = [f"{name} at {entry['x']} {entry['y']}" for name, entry in macros
+                 if (bank_number(name), half(name)) not in planned
+                 or any(abs(a - b) > 0.001 for a, b in zip(planned[(bank_number(name), half(name))],
+                                                           (entry["x"], entry["y"])))]
+        report.item("sram_positions", len(planned) == len(macros) and not moved,
+                    f"{len(macros) - len(moved)} of {len(planned)} planned SRAMs in place {moved[:3]}")
+    wrong = [f"{name} {entry['orient']}" for index, column in enumerate(columns) for name, entry in column
+             if entry["orient"] != ("FN" if index % 2 == 0 else "N")]
     report.item("macro_orientation", not wrong, "FN, N by pairs" if not wrong else ", ".join(wrong))
-    row_ys = {entry["y"] for _, entry in macros}
+    gap = float(settings.get("sram_stack_gap", 0))
+    bottoms = {column[0][1]["y"] for column in columns}
     row_height = sizes[tap_master][1]
-    flush = all(abs(((y - core[1]) / row_height) - round((y - core[1]) / row_height)) < 1e-6 for y in row_ys)
-    report.item("sram_row", len(row_ys) == 1 and flush, f"macro bottoms at {sorted(row_ys)} um")
+    flush = all(abs(((y - core[1]) / row_height) - round((y - core[1]) / row_height)) < 1e-6 for y in bottoms)
+    stacked = all(abs(upper[1]["y"] - lower[1]["y"] - macro_height - gap) < 0.001
+                  for column in columns for lower, upper in zip(column, column[1:]))
+    report.item("sram_row", len(bottoms) == 1 and flush and stacked,
+                f"column bottoms at {sorted(bottoms)} um" + (f", {per_bank} a column {gap} um apart" if per_bank > 1 else ""))
 
     halo_x, halo_y = float(settings["macro_halo_x"]), float(settings["macro_halo_y"])
     channel_min = float(settings["channel_min"])
     pair_gap = float(settings["pair_gap"])
-    boxes = [[e["x"], e["y"], e["x"] + macro_width, e["y"] + macro_height] for _, e in macros]
+    boxes = [[c[0][1]["x"], c[0][1]["y"], c[0][1]["x"] + macro_width, c[-1][1]["y"] + macro_height] for c in columns]
     channels = [boxes[i + 1][0] - boxes[i][2] for i in range(0, bank_count, 2)]
     report.item("channels", all(c - 2 * halo_x >= channel_min - EPSILON for c in channels),
                 f"narrowest {min(channels):.2f} um, rows need {channel_min + 2 * halo_x:.2f}")
@@ -250,9 +289,12 @@ def check(args):
                 f"{west:.2f} um")
     # The SRAM row's y snaps down to a multiple of 2.16 um, so the north band takes up to that much more.
     report.item("north_band", 0 <= north - float(settings["north_band"]) < SRAM_ROW_GRID - EPSILON, f"{north:.2f} um")
-    off_track = [name for name, entry in macros
-                 if abs(entry["y"] / SRAM_ROW_GRID - round(entry["y"] / SRAM_ROW_GRID)) > 1e-6]
-    report.item("sram_pin_tracks", not off_track, f"{len(off_track)} SRAMs off the 2.16 um grid {off_track[:3]}")
+    # A column's bottom SRAM sits on the 2.16 um grid and the ones above it a whole number of M4 pitches higher.
+    off_track = [name for column in columns for index, (name, entry) in enumerate(column)
+                 if abs(column[0][1]["y"] / SRAM_ROW_GRID - round(column[0][1]["y"] / SRAM_ROW_GRID)) > 1e-6
+                 or abs((entry["y"] - column[0][1]["y"]) / M4_PITCH
+                        - round((entry["y"] - column[0][1]["y"]) / M4_PITCH)) > 1e-6]
+    report.item("sram_pin_tracks", not off_track, f"{len(off_track)} SRAMs off the M4 tracks {off_track[:3]}")
 
     # keep-outs
     wanted = [halo_x, halo_y, halo_x, halo_y]
@@ -260,7 +302,8 @@ def check(args):
              if not entry["halo"] or any(h < w - EPSILON for h, w in zip(entry["halo"], wanted))]
     report.item("halos", not short,
                 f"at least {halo_x} um across and {halo_y} um along" if not short else "short: " + ", ".join(short))
-    keepouts = [[b[0] - halo_x, b[1] - halo_y, b[2] + halo_x, b[3] + halo_y] for b in boxes]
+    keepouts = [[e["x"] - halo_x, e["y"] - halo_y, e["x"] + macro_width + halo_x, e["y"] + macro_height + halo_y]
+                for _, e in macros]
     intruders = []
     gap_intruders = []
     hard = [b["box"] for b in placed.blockages if b["kind"] == "placement" and not b["soft"]]

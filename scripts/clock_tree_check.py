@@ -18,6 +18,7 @@ tap_column
 import argparse
 import re
 import sys
+from collections import defaultdict
 
 
 class ReadError(Exception):
@@ -183,17 +184,21 @@ def main():
             else:
                 input_net[(inst, pin)] = name
 
-    srams = sorted((location[0], name) for name, (master, location) in components.items()
-                   if master == args.macro and location)
-    if len(srams) < 2 or len(srams) % 2:
-        print(f"FAIL tree: {len(srams)} placed {args.macro} instances, expected an even count")
+    # SRAM columns west to east, one SRAM or a stack of them each, taken in pairs around a channel
+    columns = defaultdict(list)
+    for name, (master, location) in components.items():
+        if master == args.macro and location:
+            columns[location[0]].append(name)
+    if len(columns) < 2 or len(columns) % 2:
+        print(f"FAIL tree: {args.macro} instances in {len(columns)} columns, expected an even count")
         return 1
     width, height = sizes[args.macro]
     pairs = []
-    for index in range(0, len(srams), 2):
-        left_x, left = srams[index]
-        right_x, right = srams[index + 1]
-        pairs.append({"srams": (left, right), "channel": (left_x + width, right_x)})
+    column_xs = sorted(columns)
+    for index in range(0, len(column_xs), 2):
+        left_x, right_x = column_xs[index], column_xs[index + 1]
+        pairs.append({"srams": tuple(sorted(columns[left_x]) + sorted(columns[right_x])),
+                      "channel": (left_x + width, right_x)})
     centre_y = (design["die"][1] + design["die"][3]) / 2
 
     # root
@@ -305,12 +310,15 @@ def main():
                 continue
             drivers = [inst for inst, pin in nets[net]["pins"] if inst != "PIN" and is_output(inst, pin)]
             prefix = sram.rsplit(".sram", 1)[0] if ".sram" in sram else sram.rsplit(".", 1)[0]
+            # an SRAM of half a row shares its leaf with the gate of its half alone
+            half = sram.rsplit(".", 1)[-1]
+            wanted = [gate for gate in args.gates if gate.startswith(half + "_")] or args.gates
             gates = [inst for inst, pin in nets[net]["pins"]
                      if pin == "CLK" and components.get(inst, ("",))[0].startswith("ICG") and inst.startswith(prefix)
-                     and any(gate in inst for gate in args.gates)]
-            if len(drivers) != 1 or not components[drivers[0]][0].startswith("BUF") or len(gates) != len(args.gates):
+                     and any(gate in inst for gate in wanted)]
+            if len(drivers) != 1 or not components[drivers[0]][0].startswith("BUF") or len(gates) != len(wanted):
                 fail("sram_leaf", f"{sram} is on {net}, driven by {drivers or 'nothing'}, with {len(gates)} of its "
-                                  f"{len(args.gates)} write data gates")
+                                  f"{len(wanted)} write data gates")
                 continue
             tap = tap_of(net)
             expected = taps.get(index)

@@ -9,6 +9,8 @@ import sys
 import time
 
 SRAM_MASTER = "fakeram_256x128"
+# a bank's 128-bit row takes 128 / width SRAMs
+ROW_BITS = 128
 CELL_LEFS = [f"asap7sc7p5t_28_{vt}_1x_220121a.lef" for vt in ("R", "L", "SL")]
 REGISTER_PREFIXES = ("DFF", "SDF")
 BANKS, LANES, EGRESS_PLACES, SLICES_PER_PLACE = 16, 8, 8, 8
@@ -331,22 +333,28 @@ def build_references(layout, sram_size, pin_side, problems):
     without = [str(bank) for bank in range(BANKS) if bank not in srams]
     if without:
         problems.append(f"no {SRAM_MASTER} named bank[k].* for bank {', '.join(without)}")
+    per_bank = ROW_BITS // int(re.search(r"x(\d+)$", SRAM_MASTER).group(1))
     for bank in range(BANKS):
         found = srams.get(bank, [])
-        if len(found) > 1:
+        if found and len(found) != per_bank:
             problems.append(f"bank{bank}: {len(found)} SRAMs ({', '.join(name for name, place in found)}), "
-                            f"expected one")
-        if len(found) != 1:
+                            f"expected {per_bank}")
+        if len(found) != per_bank:
             continue
-        name, (x, y, orient) = found[0]
-        if orient in ROTATED:
-            problems.append(f"bank{bank}: {name} is rotated ({orient}), so its pin edge is not vertical")
+        # A bank of two SRAMs is measured to the nearer of their pin edges.
+        edges = []
+        for name, (x, y, orient) in found:
+            if orient in ROTATED:
+                problems.append(f"bank{bank}: {name} is rotated ({orient}), so its pin edge is not vertical")
+                continue
+            mirrored = orient in ("FN", "S")
+            side = pin_side if not mirrored else {"west": "east", "east": "west"}[pin_side]
+            edges.append((x if side == "west" else x + width, y, y + height))
+        if len(edges) != per_bank:
             continue
-        mirrored = orient in ("FN", "S")
-        side = pin_side if not mirrored else {"west": "east", "east": "west"}[pin_side]
-        edge_x = x if side == "west" else x + width
-        references[f"bank{bank}"] = (lambda cx, cy, edge_x=edge_x, low=y, high=y + height:
-                                     abs(cx - edge_x) + segment_distance(cy, low, high))
+        references[f"bank{bank}"] = (lambda cx, cy, edges=tuple(edges):
+                                     min(abs(cx - edge_x) + segment_distance(cy, low, high)
+                                         for edge_x, low, high in edges))
 
     # lookup lanes, north edge
     for lane in range(LANES):
@@ -501,7 +509,10 @@ def main():
     parser.add_argument("--def", dest="def_path", required=True, help="placed or routed DEF")
     parser.add_argument("--csv", help="also write the rows here")
     parser.add_argument("--lef-dir", help="ASAP7 LEF folder, by default from FLOW_HOME")
+    parser.add_argument("--macro", default="fakeram_256x128", help="the table's SRAM master")
     args = parser.parse_args()
+    global SRAM_MASTER
+    SRAM_MASTER = args.macro
     start = time.monotonic()
     try:
         run(args)

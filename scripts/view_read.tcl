@@ -1,6 +1,10 @@
 # Reads hand-off views back and fails on what does not link, read cleanly or match
 
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set sram_macro fakeram_256x128
+if {[info exists ::env(VIEW_MACRO)] && $::env(VIEW_MACRO) ne ""} {
+  set sram_macro $::env(VIEW_MACRO)
+}
 set check $::env(VIEW_CHECK)
 set top $::env(VIEW_TOP)
 set work_dir $::env(VIEW_WORK)
@@ -31,7 +35,7 @@ proc read_kit_lefs {} {
   foreach vt {R L SL} {
     read_lef $::platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
   }
-  read_lef $::platform_dir/lef/fakeram_256x128.lef
+  read_lef $::platform_dir/lef/$::sram_macro.lef
 }
 
 # The kit's LEFs and one corner's Liberty, then the netlist and, if given, its SPEF
@@ -42,7 +46,7 @@ proc load_netlist {corner} {
       read_liberty $lib
     }
   }
-  read_liberty $::platform_dir/lib/NLDM/fakeram_256x128.lib
+  read_liberty $::platform_dir/lib/NLDM/$::sram_macro.lib
   read_verilog $::env(VIEW_NETLIST)
   if {[catch {link_design $::top} message]} {
     fail "link_design: $message"

@@ -56,9 +56,10 @@ set_load 10 [get_ports -filter "direction == output" config_*]
 # On-chip variation
 set_timing_derate -early -cell_delay -net_delay 0.95
 set_timing_derate -late -cell_delay -net_delay 1.05
-# The SRAM has a typical view only, so its delays get twice the margin.
-set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x128]
-set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x128]
+# The SRAMs have a typical view only, so their delays get twice the margin. The pattern takes whichever
+# of the kit's SRAMs the level uses.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_*]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_*]
 
 # Port budgets, counted from the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl
