@@ -71,13 +71,14 @@ ci-flow: pnr-place pnr-check pnr-check-bad pnr-picture handoff-check-bad
 	$(MAKE) check-tree CLOCK_STAGE=cts
 	$(MAKE) check-tree-bad
 
-ci: function ci-flow early b0-function c0-function g1-function lp-function cp-function proof-survivor9 proof-survivor9-bad \
+ci: function ci-flow early b0-function c0-function g1-function lp-function cp-function r64-function dry-run-check \
+    dry-run-check-bad proof-survivor9 proof-survivor9-bad \
     proof-control104 proof-control104-a0 proof-control104-bad
 
 # The three steppings from the checkout to GDS, B0 by its patch on A0's database and C0 by its patch on B0's,
-# B0's 1.0 GHz grade, B0 laid out again for power and area and B0 in the derivative outline by their own full
-# implementations, then each one's sign-off, the proofs of the B0 and C0 layouts' routed netlists against their
-# RTL, and the own checks on all six. The released layouts are first compared with their digests in
+# B0's 1.0 GHz grade, B0 laid out again for power and area, B0 in the derivative outline and C0 with two 256x64
+# SRAMs a bank by their own full implementations, then each one's sign-off, the proofs of the routed netlists
+# of B0, C0 and the full layouts against their RTL, and the own checks on all seven. The released layouts are first compared with their digests in
 # runs/release.sha256.
 B0_CHECKS = PNR_DIR=$(B0_PNR_DIR) SCAN_NETLIST=$(B0_PNR_DIR)/final.v VT_LAYOUT=$(B0_PNR_DIR)/final.def \
     CLOCK_STAGE=final CLOCK_PLACED_DEF=$(PNR_DIR)/place.def LOOP_STAGE=final CHECKS_DIR=$(B0_DIR)/checks \
@@ -91,15 +92,16 @@ C0_CHECKS = PNR_DIR=$(C0_PNR_DIR) SCAN_NETLIST=$(C0_PNR_DIR)/final.v VT_LAYOUT=$
 c0-checks: c0-src
 	@$(MAKE) --no-print-directory checks $(C0_CHECKS)
 
-# SIGNOFF_ARGS=--release runs all six with the release bars.
+# SIGNOFF_ARGS=--release runs all seven with the release bars.
 SIGNOFF_ARGS ?=
 SIGNOFF_LOGS := $(BUILD)/signoff_logs
 
 # Sign-off runs in two lanes side by side, A0 then B0 then the derivative outline, and the grade then the power
-# and area layout then C0, each level's verdict and checks in a log of its own; the logs are printed in that
+# and area layout then C0 then C0 with two 256x64 SRAMs a bank, each level's verdict and checks in a log of its own; the logs are printed in that
 # order once both lanes end. A third lane does not fit in 47 GB: the first release 1.3 attempt ran the derivative in a lane
 # of its own, and the kernel's out-of-memory killer stopped A0's sign-off, three sign-offs then holding 6 to 9 GB each.
-signoff: pnr-layout $(PNR_DIR)/place.v b0-synth b0-layout c0-synth c0-layout g1-design g1-layout lp-layout cp-layout
+signoff: pnr-layout $(PNR_DIR)/place.v b0-synth b0-layout c0-synth c0-layout g1-design g1-layout lp-layout cp-layout \
+    r64-layout
 	@mkdir -p $(SIGNOFF_LOGS); rm -f $(SIGNOFF_LOGS)/*.log $(SIGNOFF_LOGS)/*.status
 	@$(SUBMAKE) --no-print-directory release-check > $(SIGNOFF_LOGS)/digests.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/digests.status
 	@{ $(SUBMAKE) --no-print-directory signoff-a0 > $(SIGNOFF_LOGS)/a0.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/a0.status; \
@@ -107,14 +109,15 @@ signoff: pnr-layout $(PNR_DIR)/place.v b0-synth b0-layout c0-synth c0-layout g1-
 	   $(SUBMAKE) --no-print-directory signoff-cp > $(SIGNOFF_LOGS)/cp.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/cp.status; } & \
 	 { $(SUBMAKE) --no-print-directory signoff-g1 > $(SIGNOFF_LOGS)/g1.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/g1.status; \
 	   $(SUBMAKE) --no-print-directory signoff-lp > $(SIGNOFF_LOGS)/lp.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/lp.status; \
-	   $(SUBMAKE) --no-print-directory signoff-c0 > $(SIGNOFF_LOGS)/c0.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/c0.status; } & \
+	   $(SUBMAKE) --no-print-directory signoff-c0 > $(SIGNOFF_LOGS)/c0.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/c0.status; \
+	   $(SUBMAKE) --no-print-directory signoff-r64 > $(SIGNOFF_LOGS)/r64.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/r64.status; } & \
 	 wait; status=0; \
-	 for level in digests a0 b0 g1 lp cp c0; do \
+	 for level in digests a0 b0 g1 lp cp c0 r64; do \
 	   cat $(SIGNOFF_LOGS)/$$level.log; \
 	   [ "$$(cat $(SIGNOFF_LOGS)/$$level.status 2>/dev/null)" = 0 ] || { echo "signoff-$$level: FAIL"; status=1; }; \
 	 done; exit $$status
 
-.PHONY: signoff-a0 signoff-b0 signoff-c0 signoff-g1 signoff-lp signoff-cp
+.PHONY: signoff-a0 signoff-b0 signoff-c0 signoff-g1 signoff-lp signoff-cp signoff-r64
 
 signoff-a0:
 	@status=0; \
@@ -161,9 +164,19 @@ signoff-cp:
 	$(SUBMAKE) cp-checks || status=1; \
 	exit $$status
 
+signoff-r64:
+	@status=0; \
+	signoff run signoff/multicast_table_c0_ram64.toml $(SIGNOFF_ARGS) -j $(SIGNOFF_JOBS) \
+	    --out $(R64_DIR)/signoff/multicast_table_c0_ram64 || status=1; \
+	$(SUBMAKE) r64-equiv-layout || status=1; \
+	$(SUBMAKE) r64-check || status=1; \
+	$(SUBMAKE) r64-checks || status=1; \
+	exit $$status
+
 # Digests of the routed layouts' DEF and netlist files as released: release-digests writes
 # runs/release.sha256 from a release run's build folder, and release-check compares a rebuild with it.
-RELEASE_FILES = $(foreach dir,$(PNR_DIR) $(B0_PNR_DIR) $(G1_PNR_DIR) $(LP_PNR_DIR) $(CP_PNR_DIR) $(C0_PNR_DIR),$(dir)/final.def $(dir)/final.v)
+RELEASE_FILES = $(foreach dir,$(PNR_DIR) $(B0_PNR_DIR) $(G1_PNR_DIR) $(LP_PNR_DIR) $(CP_PNR_DIR) $(C0_PNR_DIR) $(R64_PNR_DIR),\
+    $(dir)/final.def $(dir)/final.v)
 
 .PHONY: release-digests release-check release-check-bad
 release-digests:

@@ -13,7 +13,12 @@ changes for it, by a reviewer who had no part in them and worked from the
 requirements, C0's list of functions and the plan alone, without the RTL or
 the testbench. Rows R1 to R10 are the cases of that review that showed no
 fault. For C0 the ``+test=NAME`` runs are those of C0's testbench
-(eco/C0.rst).
+(eco/C0.rst). Rows M1 to M9 come from the review of the plan's section on C0
+with two 256x64 SRAMs a bank, which was written after the trials at global
+route (runs 67 and 68) and reviewed while run 67's layout was routed, before
+its sign-off, by a reviewer who had no part in it and worked from the
+requirements, the plan and the kit's views alone. Rows M10 to M20 are the
+cases of that review that showed no fault.
 
 .. list-table::
    :header-rows: 1
@@ -249,6 +254,106 @@ fault. For C0 the ``+test=NAME`` runs are those of C0's testbench
      - none
      - None
      - B0's own testbench passes unchanged, and C0's reproduces B0's workload trace for its first 11,093 cycles
+   * - M1
+     - The plan called the issue loop unchanged with no slack of its own: run 67 read +32.8 ps of setup at global route against run 40's +84.5 ps at sign-off, the path was not named, and run 40 is B0's RTL, without C0's ``urgent`` register (79.2 ps at global route in C0's patch trial)
+     - medium
+     - The plan names run 67's worst path (the ``config_in_ready`` output at global route, not the loop) and times the loop on this level's own layout
+     - ``check-loop`` on the routed database and sign-off's setup at SS (runs 67 and 69)
+   * - M2
+     - The grant register to SRAM hold margin was C0's +27.6 ps at FF, measured on A0's tree with a BUFx24 leaf for each SRAM and two gates; here each address net drives two SRAM pins and each SRAM has a BUFx8 leaf of its own
+     - medium
+     - The hold slack into every SRAM's address and enable pins is read on this level's tree
+     - Sign-off's hold at FF (run 69), SRAM input hold per SRAM in runs/11_c0_ram64.rst
+   * - M3
+     - The read pins of bits 64 to 127 were said to move up 42 um; the upper SRAM's read pins sit at 83.4 to 101.5 um against B0's 59.5 to 77.7 um, 24 um higher
+     - low
+     - Corrected to 24 um
+     - The plan's text, ``scripts/sram_arrangement.py``
+   * - M4
+     - Pin density was given as 6.6 pins per um on each edge; 139 pins on a 42 um edge are 3.3 per um
+     - low
+     - Corrected to 3.3 per um on each edge
+     - The plan's text
+   * - M5
+     - Track counts at the centre line mixed the Power table's 21.6 um M6 pitch (594 tracks) with straps every 10.8 um (578); the 1,024 crossbar nets fill the band only with the lanes' 104 nets
+     - low
+     - The Power table says that the pitch is one net's, so a strap every 10.8 um; the section counts 578 and 1,128 and adds the lanes and the other nets over the row
+     - ``runs/11_sram_arrangement_estimate.txt``, overflow at global route (run 67)
+   * - M6
+     - The block draws about 145 mW through B0's supply pins against 81 mW, so its own drop can reach about 2.3% and leave the chip little of the 2.5%
+     - medium
+     - The block's limit stays the specification's 2.5% per rail; doc/integration.rst gives the supply current, the SRAMs' share and the drop that sign-off read, so the chip can budget its share
+     - Sign-off's ir check (run 69), doc/integration.rst
+   * - M7
+     - The IR fallback (M5 every 2.7 um over the SRAMs) helps only a drop over the SRAMs, while B0's worst drop is over the lanes at the north edge
+     - low
+     - The remedy is chosen from where sign-off puts the worst drop
+     - Sign-off's ir check and its voltage map (run 69)
+   * - M8
+     - The plan said that (b) halves the crossbar wire as estimated; the estimate cut it by a third, global route by half
+     - low
+     - Corrected
+     - Runs 67 and 68
+   * - M9
+     - The stack is 84.288 um, not exactly B0's 84 um, so the north band loses a row
+     - low
+     - Corrected
+     - The floorplan check (``make r64-check``)
+   * - M10
+     - Centre-line crossings in (a): 1,024 crossbar nets and 104 lane nets, half of them over the row on M6
+     - none
+     - None
+     - Overflow at global route (run 67)
+   * - M11
+     - Address path in (a): control pins 42.3 um apart, longest net 251 um against 211, 10 fF of SRAM pins against 5, within C0's +494.6 ps of setup
+     - none
+     - None
+     - Sign-off's setup at SS (run 69)
+   * - M12
+     - Pin tracks and stack gap: the upper SRAM at 83.328 um is 1,736 M4 pitches up and its pins fall on M4 tracks; 0.288 um between the stacked macros is six pitches, inside both halos
+     - none
+     - None
+     - The floorplan check (``make r64-check``), routing DRC (run 67)
+   * - M13
+     - Pins: 139 a SRAM, 556 on a channel's two edges against 534
+     - none
+     - None
+     - Routing DRC (run 67)
+   * - M14
+     - SRAM power: the 256x64 view gives 2.55 mW at 900 MHz, as the 256x128's, so 32 take 128 mW and the block about 145 mW
+     - none
+     - None
+     - Sign-off's power (run 69)
+   * - M15
+     - The drop in the macro grid doubles at most, which stays under the block's 2.5%
+     - none
+     - None
+     - Sign-off's ir check (run 69)
+   * - M16
+     - Fallback feasibility: 0.12 um M5 straps every 2.7 um meet the kit's rules and leave about 276 of 348 M5 tracks over an SRAM
+     - none
+     - None
+     - Not built (not needed)
+   * - M17
+     - The loop: lanes, pins and cluster do not move, and the grant registers end the loop at their inputs
+     - none
+     - None
+     - ``check-loop`` (run 67's routed database)
+   * - M18
+     - Outline: bands of 18.31 and 38.88 um, SRAM area 22,472 um2, die 62,513 um2
+     - none
+     - None
+     - The floorplan check, sign-off's frozen outline (run 69)
+   * - M19
+     - The estimate table matches its output file, and run 68 (overflow 8,275, 3.2 times the hold cells, 7,255.4 um2) supports (a)
+     - none
+     - None
+     - Runs 67 and 68
+   * - M20
+     - Clock counts: 32 leaves, four to a tap, 64 gated and 11 ungated launching registers for each SRAM
+     - none
+     - None
+     - ``make check-tree``, reports/cts.bank_leaf.rpt (run 67)
 
 The testbench found one more fault of C0's plan after the review. When a
 grant ends a command's last access in cycle g, the count still read 1 in g+2,

@@ -320,6 +320,9 @@ M7           0.544 um  10.8 um   straps
 M8, M9       1.6 um    16.2 um   top grid, supply pins on M9
 ============ ========= ========= =============================================
 
+The pitch is that of one supply net's straps. VDD and VSS straps alternate,
+so on M6, for example, a strap stands every 10.8 um.
+
 The vias between M6 and M7 use a cut pitch of 0.078 um and those between M8
 and M9 one of 0.114 um, to meet the via spacing rules. Sign-off read a static
 drop of 1.02% (7.2 mV) at the typical corner with the block fed over its M9
@@ -950,3 +953,211 @@ runs the workload at thresholds 1 and 7 too and prints those figures under
 their own names, which carry no goal: at 1 an update takes fewer of the
 bank's cycles in waiting but holds off the lanes sooner, and at 7 the
 reverse, and each JOIN or LEAVE takes two lookup slots at any threshold.
+
+C0 with two 256x64 SRAMs a bank
+-------------------------------
+
+A derivative of the block builds each bank from two of the kit's
+``fakeram_256x64`` instead of one ``fakeram_256x128``, and drops into B0's
+place with C0's function. The level is ``multicast_table_c0_ram64``, built in
+``build/c0_ram64``. Its RTL is C0's, with one file changed: the level's file
+list takes ``rtl/table_sram_2x64.sv`` in place of ``table_sram.sv``. That
+second wrapper of the table SRAM holds two macros, ``low`` with bits 0 to 63
+(ports 0 to 63, egress pipes 0 to 3) and ``high`` with bits 64 to 127, which
+are enabled, addressed and written together, so every port and register
+behaves as in C0, cycle for cycle. Outline and pins are B0's and C0's
+(428.76 x 145.80 um), and sign-off's frozen check holds ports, pins, pin
+order and outline against C0's final DEF. The clock tree, placement and
+routing are the level's own. Its limits are the specification's at 900 MHz,
+with goals of at least 5.5 lookups per cycle, an update latency of at most 16
+cycles at the reset threshold, a die of at most 62,514 um2 and at most 7,150
+um2 of standard cells (``signoff/multicast_table_c0_ram64.limits.toml``).
+
+The narrower SRAM
+~~~~~~~~~~~~~~~~~
+
+The 256x64 macro is 16.72 x 42.00 um, exactly half of the 256x128's height,
+with its 139 signal pins on M4 along one 42 um edge at the same 0.288 um
+pitch (one pin every sixth M4 track). From the bottom, read data takes 0.05
+to 18.2 um, write data 19.1 to 37.2 um, then the address, write and chip
+enables and the clock up to 41.7 um. M1 to M4 are blocked over the macro,
+and its supply pins are M4 stripes across its width, like the wider one's.
+The specification takes 4 mW for an SRAM at one read every cycle and gives
+no figure for the narrower one, so each of the 32 is taken at 4 mW too (its
+view's 2.55 mW at 900 MHz plus the 1.5 mW that sign-off adds). The SRAMs
+then draw about 130 mW against B0's 65, and the supply current nearly
+doubles (about 145 mW against 81 mW in all).
+
+Two arrangements
+~~~~~~~~~~~~~~~~
+
+Two of the new SRAMs are as high as B0's one, so both arrangements keep
+B0's 16 columns, pairs, channels and blocked gaps, and put two macros in
+each column, one above the other with 0.288 um (six M4 pitches) between
+them, 84.288 um in all. The lower stands at B0's y of 41.04 um and the upper
+at 83.328 um, both on the M4 track grid. The north band shrinks from 18.60
+to 18.31 um and loses one of its 68 rows.
+
+(a) Stacked. Column c holds bank c, bits 0 to 63 below and 64 to 127 above.
+This is B0's floorplan with the SRAM cut in two.
+
+(b) Split by bits. The eight west columns hold the SRAMs of bits 0 to 63 and
+the eight east columns those of bits 64 to 127, bank b's two in columns b/2
+and 8 + b/2 (rounded down), the even bank below. Each half of the response
+crossbar then spans only its half of the south edge.
+
+``scripts/sram_arrangement.py`` estimates both from the LEFs and the column
+positions, with C0's sign-off slacks of release 1.4 (run 66, on run 60's
+layout) for the paths that the arrangement changes. Its output is in
+``runs/11_sram_arrangement_estimate.txt``:
+
+================================================ ============ ============ ============
+Estimate                                         B0 and C0    (a) stacked  (b) split
+================================================ ============ ============ ============
+Crossbar wire, read pins to egress places        387.3 mm     411.7 mm     268.4 mm
+Crossbar bits across the vertical centre line    1,024        1,024        0
+Same, with the lanes' 104 result nets            1,128        1,128        104
+Share of the south band's free tracks there      100%         100%         9%
+Share of south band and M6 over the row          50%          50%          5%
+A bank's two address pin groups apart            n/a          42.3 um      203.3 um
+Address and enables, all banks (Steiner)         18.5 mm      25.0 mm      37.8 mm
+Longest address net from the switch cluster      211 um       251 um       259 um
+Read-back chain and forwarding nets across the   64           64           1,072
+centre line
+Signal pins on a channel's two pin edges         534          556          556
+================================================ ============ ============ ============
+
+Crossbar wire counts each bit from its SRAM's read pins to its egress place
+in the bottom rows. The M6 straps of the two supply nets alternate, one
+every 10.8 um, so the south band keeps 578 of its 607 M6 tracks, and with
+25% of M4 and 10% of M6 held back for pin access 1,128 horizontal tracks
+are usable across the centre line. The crossbar's 1,024 nets there and the
+lanes' 104 result nets fill them, so in B0 and in (a) about half of these
+nets must go over the SRAM row on M6 (1,259 tracks there), as in B0 today.
+The read-back chain and the update buses add about 200 more nets over the
+row. (b) empties
+the centre of crossbar wires, but C0's RTL keeps one 64-bit read-back chain
+through the banks, in which each bank picks its pending row's low or high
+half, and a forwarding mux whose select serves all 128 bits of the read
+register. With the halves 203 um apart those put 67 nets of every bank
+across the centre line, 1,072 in all, about as many as the crossbar took
+away, and 218 mm of wire against the 119 mm that the crossbar saves. Only an
+RTL change (a chain through each half, joined at the engine) would keep
+them local. The address and enables of a bank reach two SRAMs in both
+arrangements, 42 um apart in one channel in (a) and across half the die in
+(b). They start at the switch's grant registers, which C0 times with
++494.6 ps of setup at SS and +27.6 ps of hold at FF, so either length is
+affordable. The pending row's halves sit beside their own SRAM's write data
+pins, 42 um apart in one channel in (a), 203 um apart in (b).
+
+A channel's two pin edges carry 556 pins against B0's 534, 3.3 pins per um
+on each edge, as in B0. As in B0, every pin leaves on M4 into the channel,
+where a via takes it to M5 or to the cells, and M5 and M7 over the macros
+are free.
+
+The issue loop runs from the lane heads through the switch cluster at the
+north band's centre and back, and touches no SRAM. Neither arrangement moves
+the lanes, their pins or the cluster, and the grant registers that now drive
+two SRAMs end the loop at their inputs, so the loop's length and load stay
+C0's. The new layout of B0 (run 40) is the nearest full layout in this
+outline. It is B0's RTL, without C0's ``urgent`` register, whose input
+ended the loop with 79.2 ps at global route in C0's patch trial. The loop is
+timed on this level's own layouts, as below.
+
+Both were tried to global route with the settings of the new layout of B0
+(run 40) on this level's netlist (32,519 cells after synthesis, 8,535 flops,
+32 SRAMs), at the same seed and thread count:
+
+========================================== ================ ================
+Global route                               Run 67, (a)      Run 68, (b)
+========================================== ================ ================
+Setup at SS, worst                         +32.8 ps         +15.0 ps
+Hold at FF, worst                          +14.5 ps         +20.5 ps
+Overflow, gcell edges (all with free       75               8,275
+tracks)
+Cells / of them hold buffers and delay     46,509 / 1,702   48,083 / 5,383
+cells
+Standard cell area                         6,892.5 um2      7,255.4 um2
+Crossbar nets / half-perimeter wire        15,093 / 225.3   12,172 / 110.9
+                                           mm               mm
+Crossbar nets across the centre line       974              119
+Bank registers to their SRAMs, mean /      54.8 / 192.9 um  72.4 / 174.0 um
+worst
+========================================== ================ ================
+
+(b) cuts the crossbar's wire by a third in the estimate and by half at
+global route, but its overflow sits in a
+band from x = 160 to 270 um around the die's centre, from the south edge up
+through the SRAM row (5,607 of its 5,898 congested gcells horizontal), which is
+where every bank's read-back and forwarding nets cross. It also needs three
+times the hold cells and misses the cell area goal. We build (a). Crossbar
+wire is counted by ``scripts/crossbar_wire.py`` over every net from the
+banks' read registers forward to the next registers, and the rest by
+``scripts/grt_figures.sh``.
+
+Where the logic sits
+~~~~~~~~~~~~~~~~~~~~
+
+The floorplan is B0's, so the units sit as in the new layout of B0, with no
+seeds and no fences: the switches and the sequencer in the north band's
+centre, the lanes' port registers under their pins, the parser and response
+builder in the west column, and each bank's read register, pending row and
+read stage in the channel beside its SRAMs or in the south band under them.
+In (a) the lower SRAM's read pins are at 41 to 59 um and the upper's at 83
+to 102 um, so the read pins of bits 64 to 127 sit 24 um higher than B0's
+(60 to 78 um), and their crossbar wires come down the channel or over the
+lower SRAM on M5 and M7. The pending row's low half sits beside the lower SRAM's write
+data pins (60 to 78 um) and its high half beside the upper's (102 to 121
+um). The distances, by ``scripts/unit_distance.py`` (a bank measured to the
+nearer of its SRAMs' pin edges):
+
+=============== ============================ ============================
+Unit            C0 (run 60), mean / worst    Run 67 (a, global route)
+=============== ============================ ============================
+All banks       42.0 / 172.2 um              54.8 / 192.9 um
+Bank 15         115.8 / 172.2                134.4 / 192.9
+All lanes       43.5 / 259.6                 53.2 / 241.1
+Lane 7          100.9 / 235.1                118.4 / 241.1
+All egress      13.6 / 65.8                  24.2 / 124.0
+Egress place 7  39.8 / 65.8                  72.0 / 124.0
+=============== ============================ ============================
+
+The routed layout's table is in its run record.
+
+Clock tree and scan
+~~~~~~~~~~~~~~~~~~~
+
+The tree keeps C0's structure (``flow/cts.tcl``): the root under the clock
+pin, the trunk along the die's horizontal centre line on M6 and M7 with its
+two half drivers, and one tap in each of the eight channels. There are 32
+SRAM clock pins instead of 16. Each SRAM gets a bank leaf net of its own,
+whose BUFx8 drives its clock pin and the clock gate of exactly the pending
+row half that writes it (``low_gate`` for the lower SRAM, ``high_gate`` for
+the upper), so that each SRAM is clocked on the leaf of 64 of its 75
+launching registers. The other 11, the bank's grant (row, valid and
+write), stay on the tree as in B0, since they end the issue loop. The 32 leaf
+buffers hang below the tap of their pair, four to a tap. ``make check-tree``
+finds the columns from the SRAMs' x, and holds each SRAM to the leaf net of
+its own half's gate.
+
+The 16 scan chains are stitched by location after the first global
+placement and again along the leaf nets after the tree, as in the new
+layout of B0, with all chain ports on the west edge.
+
+Power grid and channels
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The grid is B0's: rails on M1 and M2, M5 straps every 5.4 um over the core
+and over every SRAM (the macro grid, which reaches the SRAMs' M4 supply
+stripes), sparse M6, M7 every 10.8 um, and the M8 and M9 top grid with the
+supply pins on M9. Each SRAM's current now enters over half the area, so the
+drop in the macro grid over an SRAM doubles against B0 while the top grid
+carries about 1.8 times B0's current. Sign-off put B0's and C0's worst drop
+at 1.13% (7.9 mV, run 60), on VDD at the north edge over the lanes, with the
+SRAM columns' share small. We keep the pitches and read the drop and its
+place at sign-off against the 2.5% limit. Should it pass 2%, the macro grid's
+M5 pitch over the SRAMs halves to 2.7 um, which needs a new floorplan only.
+
+The channels are B0's 15.34 um with 14.26 um of rows between the halos,
+taps at both ends of every row, and no row in the 0.288 um between two
+stacked SRAMs, which lies inside both halos.

@@ -1,5 +1,8 @@
 #!/usr/bin/env python3
-"""Wire of the response crossbar: every net from the banks' read registers forward to the next registers."""
+"""Wire of the response crossbar: every net from the banks' read registers forward to the next registers.
+
+The nets include the scan links out of the read registers. Routed lengths are the DEF's wire centre lines.
+"""
 
 import argparse
 import re
@@ -116,8 +119,10 @@ def main():
         routed += nets[net]["routed"]
         if min(xs) < centre < max(xs):
             crossing += 1
+    total = sum(net["routed"] for net in nets.values())
     print(f"crossbar nets {len(seen)}, half-perimeter {half_perimeter / 1000:.1f} mm, "
-          f"routed {routed / 1000:.1f} mm, nets across the vertical centre line {crossing}")
+          f"routed {routed / 1000:.1f} mm, nets across the vertical centre line {crossing}; "
+          f"all signal nets routed {total / 1000:.1f} mm")
     return 0
 
 
