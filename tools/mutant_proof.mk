@@ -54,7 +54,25 @@ CONTROL104_EDIT = /^ *was_taken <= 1.b0;$$/s/1.b0/taken/
 # A read_step that powers up at 1 or 2 then appends a read-back beat to the first response.
 CONTROL104_BAD_EDIT = /^      read_step <= 2.d0;$$/s/2.d0;/header_due ? 1 : load_low ? 2 : load_high ? 0 : read_step;/
 
+# Age wrap: C0's access age counting on from 7 to 0 where it stops at 7. Only the register's line is
+# edited, and age_next keeps its own stop. At the engine's own ports the wrap shows on update_urgent,
+# because update_granted is then a free input that may stay low after an urgent grant. The proof is
+# therefore made on the whole table, where the switch that took the urgent grant reports it in the
+# next cycle. The SRAMs are boxes compared at their pins, and two cycles of rst_n set every control
+# register, as in make equiv. eqcheck 0.14.0 ends this proof INCONCLUSIVE after about 28 minutes
+# (no relation between the registers found), so the target fails and the mutant stays unproved.
+AGEWRAP_SOURCES = $(C0_SRC)/rtl/update_engine.sv $(filter-out %/update_engine.sv,$(shell cat $(C0_SRC)/rtl/rtl.f))
+AGEWRAP_RESET_CYCLES ?= 2
+AGEWRAP_WALL ?= 3600
+AGEWRAP_SETTINGS = PROOF_RESET='{rst_n: 0}' PROOF_CONSTANTS='{scan_en: 0}' PROOF_UNSET_REGISTERS=coupled \
+    PROOF_ACCEPT_FINDINGS=x PROOF_MACRO_LIB=$(ASAP7)/lib/NLDM/$(SRAM_MACRO).lib PROOF_WALL=$(AGEWRAP_WALL)
+AGEWRAP_EDIT = 0,/age != 3.d7/s/age != 3.d7/1/
+
+# Bad case: the same register counting in steps of two, so an access ages a cycle early at threshold 4
+AGEWRAP_BAD_EDIT = s/age <= age + 3.d1;/age <= age + 2;/
+
 .PHONY: proof-survivor9 proof-survivor9-bad proof-control104 proof-control104-a0 proof-control104-bad
+.PHONY: proof-agewrap proof-agewrap-bad
 
 proof-survivor9:
 	$(call mutant_proof,survivor9,$(SURVIVOR9_EDIT),lookup_lane,$(SURVIVOR9_SOURCES),$(MUTANT_RESET_CYCLES),$(SURVIVOR9_SETTINGS))
@@ -71,3 +89,9 @@ proof-control104-a0:
 
 proof-control104-bad:
 	$(call mutant_proof_bad,control104_bad,$(CONTROL104_BAD_EDIT),update_engine,$(B0_SRC)/rtl/update_engine.sv,$(CONTROL104_RESET_CYCLES),$(CONTROL104_SETTINGS))
+
+proof-agewrap: c0-src
+	$(call mutant_proof,agewrap,$(AGEWRAP_EDIT),multicast_table,$(AGEWRAP_SOURCES),$(AGEWRAP_RESET_CYCLES),$(AGEWRAP_SETTINGS))
+
+proof-agewrap-bad: c0-src
+	$(call mutant_proof_bad,agewrap_bad,$(AGEWRAP_BAD_EDIT),multicast_table,$(AGEWRAP_SOURCES),$(AGEWRAP_RESET_CYCLES),$(AGEWRAP_SETTINGS))

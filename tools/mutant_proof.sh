@@ -12,6 +12,11 @@ source=$5
 others=("${@:6}")
 constants=${PROOF_CONSTANTS:-}
 unset_registers=${PROOF_UNSET_REGISTERS:-unseen}
+reset=${PROOF_RESET:-}
+if [ -z "$reset" ]; then
+  reset='{reset: 1}'
+fi
+macro_lib=${PROOF_MACRO_LIB:-}
 
 for file in "$source" "${others[@]}"; do
   if [ ! -f "$file" ]; then
@@ -45,8 +50,9 @@ fi
 sed -n 's/^[<>]/  &/p' <<< "$difference"
 
 # golden, as the reference of the original RTL
-gatesyn ref --top "$top" --lib "$PROOF_LIB" -o "$work/in/golden.v" --findings "$work/in/golden.found" \
-    "$source" "${others[@]}" 2> "$work/golden.log" || { tail -5 "$work/golden.log"; exit 5; }
+gatesyn ref --top "$top" --lib "$PROOF_LIB" ${macro_lib:+--lib "$macro_lib"} -o "$work/in/golden.v" \
+    --findings "$work/in/golden.found" "$source" "${others[@]}" 2> "$work/golden.log" \
+    || { tail -5 "$work/golden.log"; exit 5; }
 
 # Stop on anything the reference had to interpret, such as an x or a latch. A job may let x through,
 # because the check takes every x of the golden as free (golden_x: free), which can cost a pass but
@@ -61,7 +67,7 @@ fi
 # Clock gates stay the kit's cell. The checker also takes no x in the candidate, so the don't-care
 # defaults that proc gives an if chain are tied to 0. The golden keeps its own x free, so a tie
 # that mattered would show as a difference.
-TMPDIR=/tmp yosys -p "read_liberty -lib $PROOF_LIB; \
+TMPDIR=/tmp yosys -p "read_liberty -lib $PROOF_LIB; ${macro_lib:+read_liberty -lib $macro_lib;} \
     read_verilog -sv $mutant ${others[*]}; hierarchy -check -top $top; \
     proc; flatten; techmap; setundef -zero; delete t:\$scopeinfo; opt_clean; \
     write_verilog -noattr -noexpr $work/in/mutant.v" \
@@ -75,14 +81,14 @@ input_paths:
   - ['in/mutant.v', 'in/golden.v.boxes']
 verilog_design1_top: '$top'
 verilog_design2_top: '$top'
-liberty_files: ['$PROOF_LIB']
+liberty_files: ['$PROOF_LIB'${macro_lib:+, '$macro_lib'}]
 mode: reset
 unset_registers: $unset_registers
 golden_x: free
 coarse_cells: true
 fine_cells: both
 clock: ['clk']
-reset: {reset: 1}
+reset: $reset
 reset_cycles: $PROOF_RESET_CYCLES
 threads: $PROOF_THREADS
 budget_wall_s: $PROOF_WALL

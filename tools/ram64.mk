@@ -39,7 +39,7 @@ r64-src: c0-src
 R64_SIM_SOURCES = $(shell cat $(R64_RTL_LIST) $(C0_SRC)/tb/bench.f) sim/fakeram_256x64.v
 
 r64-sim: r64-src
-	@$(MAKE) --no-print-directory sim SIM_DIR=$(R64_DIR)/sim SIM_SOURCES="$(R64_SIM_SOURCES)" SIM_TESTS="$(SIM_TESTS) aging"
+	@$(MAKE) --no-print-directory sim SIM_DIR=$(R64_DIR)/sim SIM_SOURCES="$(R64_SIM_SOURCES)" SIM_TESTS="$(C0_SIM_TESTS)"
 
 r64-synth: r64-src
 	@$(MAKE) --no-print-directory synth $(R64_VARS)
@@ -62,7 +62,15 @@ r64-function: r64-src
 	signoff run signoff/multicast_table_c0_ram64.toml --only $(C0_SIGNOFF_GROUPS) -j $(SIGNOFF_JOBS) \
 	    --out $(R64_DIR)/signoff_function
 
-r64-signoff: r64-src r64-layout
+# Sign-off reads the frozen check's start DEF with this level's views alone, to which C0's DEF, built from the
+# 256x128 SRAM, does not link. C0's frame (outline, rows, tracks, vias and pins as they stand) is the start.
+R64_FROZEN_START := $(R64_DIR)/frozen_start.def
+
+$(R64_FROZEN_START): $(C0_PNR_DIR)/final.stamp scripts/def_frame.py
+	@mkdir -p $(R64_DIR)
+	$(PYTHON) scripts/def_frame.py $(C0_PNR_DIR)/final.def $@
+
+r64-signoff: r64-src r64-layout $(R64_FROZEN_START)
 	signoff run signoff/multicast_table_c0_ram64.toml $(SIGNOFF_ARGS) -j $(SIGNOFF_JOBS) \
 	    --out $(R64_DIR)/signoff/multicast_table_c0_ram64
 
