@@ -164,7 +164,7 @@ signoff-cp:
 	$(SUBMAKE) cp-checks || status=1; \
 	exit $$status
 
-signoff-r64:
+signoff-r64: $(R64_FROZEN_START)
 	@status=0; \
 	signoff run signoff/multicast_table_c0_ram64.toml $(SIGNOFF_ARGS) -j $(SIGNOFF_JOBS) \
 	    --out $(R64_DIR)/signoff/multicast_table_c0_ram64 || status=1; \

@@ -39,12 +39,24 @@ $(C0_STAMP): c0-src-force
 
 c0-src-force:
 
-# C0's testbench runs: the same runs as B0's, the threshold tests inside them
+# C0's testbench runs, as in C0's design.json: B0's runs, the AGE phase after each random run and the
+# lookup test after aging, because sign-off takes twelve runs at most
 C0_SIM_SOURCES = $(shell cat $(C0_SRC)/rtl/rtl.f $(C0_SRC)/tb/bench.f) sim/fakeram_256x128.v
+C0_SIM_TESTS = $(filter-out random:%,$(SIM_TESTS)) random+agerandom:1 random+agerandom:2 aging+lookup8
 
 c0-sim: c0-src
 	@$(MAKE) --no-print-directory sim SIM_DIR=$(C0_DIR)/sim SIM_SOURCES="$(C0_SIM_SOURCES)" \
-	    SIM_TESTS="$(SIM_TESTS) aging"
+	    SIM_TESTS="$(C0_SIM_TESTS)"
+
+# The lookup test with a wrong count for the third lookup at threshold 1 must fail on that count.
+.PHONY: c0-lookup8-bad
+c0-lookup8-bad: c0-src
+	@$(MAKE) --no-print-directory $(C0_DIR)/sim/bench SIM_DIR=$(C0_DIR)/sim SIM_SOURCES="$(C0_SIM_SOURCES)"
+	@$(C0_DIR)/sim/bench +test=lookup8 +lookup8_expect=9 > $(C0_DIR)/sim/lookup8_bad.log 2>&1; \
+	if grep -q 'third lookup behind the JOIN: got 8, expected 9' $(C0_DIR)/sim/lookup8_bad.log \
+	    && grep -q '^BENCH FAIL' $(C0_DIR)/sim/lookup8_bad.log; then \
+	  echo "c0-lookup8-bad: a count of 9 failed, as it should"; \
+	else echo "c0-lookup8-bad: a count of 9 did not fail"; exit 1; fi
 
 # synthesis and its equivalence check on the copy
 c0-synth: c0-src

@@ -124,7 +124,16 @@
  
    // ports
    bit clk = 0;
-@@ -153,13 +158,26 @@
+@@ -72,6 +77,8 @@
+ 
+   // run control
+   string test_name;
++  string tests [$];
++  int lookup8_expect;
+   int unsigned seed;
+   real period_ns;
+   int cycle;
+@@ -153,13 +160,47 @@
    bit waiting;
    int packet_last [256];
    int packet_headers [256];
@@ -151,10 +160,31 @@
 +  age_check_t age_checks [$];
 +  int age_checked;
 +
++  // AGE under random traffic, judged against its shape and the threshold in effect
++  localparam int SHAPE_NONE = 0;
++  localparam int SHAPE_ONE_BEAT = 1;
++  localparam int SHAPE_LONG = 2;
++  localparam int SHAPE_CUT = 3;
++
++  bit age_phase;
++  bit age_ran;
++  bit plain_timing;
++  int age_shape [256];
++  bit age_behind_update [256];
++  bit age_with_lookups [256];
++  int age_shadow;
++  int age_judged;
++  int age_status_count [5];
++  int age_zero_count;
++  int age_set_behind_update;
++  int age_set_with_lookups;
++  int age_timed_count [8];
++  int age_timed_max [8];
++
    // model events
    bit [7:0] grant_history [HISTORY];
    bit [11:0] group_history [HISTORY][8];
-@@ -399,6 +417,7 @@
+@@ -399,6 +440,7 @@
              packet_seq = config_in_data[7:0];
              packet_opcode = config_in_data[11:8];
              packet_headers[packet_seq] = headers_seen;
@@ -162,7 +192,7 @@
              packet_beats = 0;
              waiting = 1;
            end
-@@ -442,6 +461,7 @@
+@@ -442,6 +484,7 @@
    function automatic void time_update(bit [7:0] seq, bit [3:0] opcode, bit [3:0] status);
      int latency;
      int beats;
@@ -170,7 +200,7 @@
      if (status != STATUS_OK || opcode < OP_JOIN || opcode > OP_READ || start_taken[seq] < 0) begin
        return;
      end
-@@ -452,16 +472,17 @@
+@@ -452,16 +495,26 @@
        return;
      end
      latency = cycle - start_taken[seq];
@@ -178,24 +208,91 @@
 -    if (latency > timed_max) begin
 -      timed_max = latency;
 +    threshold = packet_threshold[seq];
++    if (B0_AGING) begin
++      check(latency <= UPDATE_BOUND[threshold], $sformatf("command %0d (opcode %0d) took %0d cycles, over the bound of %0d at threshold %0d",
++                                                          seq, opcode, latency, UPDATE_BOUND[threshold], threshold));
++    end
++
++    // The AGE phase keeps its own figures, so the plain ones stay those of the reset threshold.
++    if (age_phase) begin
++      age_timed_count[threshold]++;
++      if (latency > age_timed_max[threshold]) begin
++        age_timed_max[threshold] = latency;
++      end
++      return;
+     end
+-    if (latency > timed_max_kind[int'(opcode)]) begin
+-      timed_max_kind[int'(opcode)] = latency;
 +    timed_count[threshold]++;
 +    if (latency > timed_max[threshold]) begin
 +      timed_max[threshold] = latency;
      end
--    if (latency > timed_max_kind[int'(opcode)]) begin
--      timed_max_kind[int'(opcode)] = latency;
+-    if (B0_AGING) begin
+-      check(latency <= UPDATE_LATENCY_LIMIT, $sformatf("command %0d (opcode %0d) took %0d cycles, over the update latency limit",
+-                                                       seq, opcode, latency));
 +    if (latency > timed_max_kind[threshold][int'(opcode)]) begin
 +      timed_max_kind[threshold][int'(opcode)] = latency;
      end
-     if (B0_AGING) begin
--      check(latency <= UPDATE_LATENCY_LIMIT, $sformatf("command %0d (opcode %0d) took %0d cycles, over the update latency limit",
--                                                       seq, opcode, latency));
-+      check(latency <= UPDATE_BOUND[threshold], $sformatf("command %0d (opcode %0d) took %0d cycles, over the bound of %0d at threshold %0d",
-+                                                          seq, opcode, latency, UPDATE_BOUND[threshold], threshold));
-     end
    endfunction
  
-@@ -525,8 +546,9 @@
+@@ -476,6 +529,50 @@
+     return packet_beats == 1 && packet_opcode >= OP_JOIN && packet_opcode <= OP_READ;
+   endfunction
+ 
++  // An AGE of one beat with 1 to 7 sets the threshold. Another value gives status 4 and a longer
++  // or cut packet status 2, and both return the threshold in effect.
++  function automatic void judge_age(bit [7:0] seq, logic [63:0] header);
++    int status;
++    int value;
++    if (age_shape[seq] == SHAPE_NONE) begin
++      return;
++    end
++    value = int'(age_sent[seq][19:16]);
++    if (age_shape[seq] != SHAPE_ONE_BEAT) begin
++      status = int'(STATUS_LENGTH);
++    end else if (value >= 1 && value <= 7) begin
++      status = int'(STATUS_OK);
++    end else begin
++      status = int'(STATUS_THRESHOLD);
++    end
++    check_equal(int'(header[15:12]), status, $sformatf("status of AGE %0d with value %0d", seq, value));
++    if (status == int'(STATUS_OK)) begin
++      age_shadow = value;
++      age_set_behind_update += int'(age_behind_update[seq]);
++      age_set_with_lookups += int'(age_with_lookups[seq]);
++    end
++    check_equal(int'(header[19:16]), age_shadow, $sformatf("threshold returned by AGE %0d", seq));
++    age_status_count[status]++;
++    age_zero_count += int'(status == int'(STATUS_THRESHOLD) && value == 0);
++    age_judged++;
++    age_shape[seq] = SHAPE_NONE;
++  endfunction
++
++  // AGE start beats offered while an update access waits, and taken with lookups in the lanes
++  function automatic void watch_age();
++    bit [7:0] seq;
++    if (config_in_valid !== 1'b1 || config_in_start !== 1'b1 || config_in_data[11:8] != OP_AGE) begin
++      return;
++    end
++    seq = config_in_data[7:0];
++    if (model.access_on) begin
++      age_behind_update[seq] = 1;
++    end
++    if (config_in_ready === 1'b1 && !model.lanes_empty()) begin
++      age_with_lookups[seq] = 1;
++    end
++  endfunction
++
+   // outputs of this cycle seen from outside
+   function automatic void observe();
+     int latency;
+@@ -522,11 +619,15 @@
+         end
+       end
+       time_update(response_seq, opcode, status);
++      if (opcode == OP_AGE) begin
++        judge_age(response_seq, config_out_data);
++      end
        headers_seen++;
        waiting = 0;
      end
@@ -207,11 +304,27 @@
      end
      if (config_out_valid === 1'b1 && config_out_ready === 1'b1) begin
        if (config_out_start === 1'b1 && in_response) begin
-@@ -719,18 +741,33 @@
+@@ -642,9 +743,13 @@
+     cycle++;
+     compare_outputs();
+     drive_inputs();
++    watch_age();
+     if (model.known) begin
+       observe();
+     end
++    if (!reset_q) begin
++      age_shadow = THRESHOLD_RESET;
++    end
+     model.step(rst_n, lookup_valid, lookup_group, lookup_tag, config_in_valid, config_in_start,
+                config_in_last, config_in_data, config_out_ready);
+     collect_events();
+@@ -719,18 +824,52 @@
  
    function automatic void finish_run();
      int errors;
 +    int threshold;
++    int latency;
++    int worst;
      errors = mismatches + failures + model.errors;
      // A command still without a response counts with the cycles it has waited so far.
      if (waiting_timed()) begin
@@ -219,10 +332,13 @@
 -      if (cycle - start_taken[packet_seq] > timed_max) begin
 -        timed_max = cycle - start_taken[packet_seq];
 +      threshold = packet_threshold[packet_seq];
++      latency = cycle - start_taken[packet_seq];
 +      $display("update latency: command %0d without a response after %0d cycles at threshold %0d", packet_seq,
-+               cycle - start_taken[packet_seq], threshold);
-+      if (cycle - start_taken[packet_seq] > timed_max[threshold]) begin
-+        timed_max[threshold] = cycle - start_taken[packet_seq];
++               latency, threshold);
++      if (age_phase) begin
++        age_timed_max[threshold] = latency > age_timed_max[threshold] ? latency : age_timed_max[threshold];
++      end else if (latency > timed_max[threshold]) begin
++        timed_max[threshold] = latency;
 +      end
 +    end
 +    for (int t = 1; t < 8; t++) begin
@@ -230,25 +346,49 @@
 +        $display("update latency at threshold %0d: %0d commands timed, worst %0d (JOIN %0d, LEAVE %0d, WRITE %0d, READ %0d)",
 +                 t, timed_count[t], timed_max[t], timed_max_kind[t][int'(OP_JOIN)], timed_max_kind[t][int'(OP_LEAVE)],
 +                 timed_max_kind[t][int'(OP_WRITE)], timed_max_kind[t][int'(OP_READ)]);
-+      end
-+    end
-+    $display("update latency: %0d commands not timed", untimed_count);
-+
-+    // The plain figure keeps to the threshold after reset, so that it compares with B0's.
-+    $display("FIGURE update_latency_max %0d", timed_max[THRESHOLD_RESET]);
-+    for (int t = 1; t < 8; t++) begin
-+      if (t != THRESHOLD_RESET && timed_max[t] > 0) begin
-+        $display("FIGURE update_latency_max_t%0d %0d", t, timed_max[t]);
        end
      end
 -    $display("update latency: %0d commands timed, worst %0d (JOIN %0d, LEAVE %0d, WRITE %0d, READ %0d), %0d not timed",
 -             timed_count, timed_max, timed_max_kind[int'(OP_JOIN)], timed_max_kind[int'(OP_LEAVE)], timed_max_kind[int'(OP_WRITE)],
 -             timed_max_kind[int'(OP_READ)], untimed_count);
 -    $display("FIGURE update_latency_max %0d", timed_max);
++    $display("update latency: %0d commands not timed", untimed_count);
++
++    // The plain figure keeps to the threshold after reset, so that it compares with B0's. A run of
++    // the AGE phase alone prints none, because its commands are timed at any threshold.
++    if (plain_timing) begin
++      $display("FIGURE update_latency_max %0d", timed_max[THRESHOLD_RESET]);
++    end
++    for (int t = 1; t < 8; t++) begin
++      if (t != THRESHOLD_RESET && timed_max[t] > 0) begin
++        $display("FIGURE update_latency_max_t%0d %0d", t, timed_max[t]);
++      end
++    end
++
++    // AGE phase
++    if (age_ran) begin
++      worst = 0;
++      for (int t = 1; t < 8; t++) begin
++        $display("agerandom: threshold %0d, %0d commands timed, worst %0d cycles, bound %0d", t, age_timed_count[t],
++                 age_timed_max[t], UPDATE_BOUND[t]);
++        worst = age_timed_max[t] > worst ? age_timed_max[t] : worst;
++      end
++      $display("FIGURE update_latency_max_agerandom %0d", worst);
++    end
      $display("run %s: %0d cycles, %0d mismatches, %0d check failures, %0d model errors",
               test_name, cycle, mismatches, failures, model.errors);
      if (errors == 0) begin
-@@ -803,6 +840,74 @@
+@@ -778,6 +917,9 @@
+       beat = {random32(), random32()};
+     end
+     seq_count++;
++    age_shape[seq_count] = SHAPE_NONE;
++    age_behind_update[seq_count] = 0;
++    age_with_lookups[seq_count] = 0;
+     beat[7:0] = seq_count;
+     beat[11:8] = opcode;
+     beat[27:16] = group;
+@@ -803,6 +945,74 @@
      push_beat(0, 1, row[127:64], exact ? at + 4 : 0, exact);
    endfunction
  
@@ -323,7 +463,7 @@
    // a ready cycle at least two cycles ahead, with the engine idle
    function automatic int plan_beat();
      return model.config_in_ready ? cycle + 5 : cycle + 4;
-@@ -1505,7 +1610,8 @@
+@@ -1505,7 +1715,8 @@
      push_beat(1, 0, command(4'd9, group, 7'd5));
      push_beat(0, 0, 64'h1234);
      push_beat(0, 1, 64'h5678);
@@ -333,7 +473,7 @@
      expected.push_back(int'(STATUS_OPCODE));
      expected.push_back(int'(STATUS_OPCODE));
      wait_config_idle();
-@@ -1666,17 +1772,16 @@
+@@ -1666,17 +1877,16 @@
      wait_cycles(8);
    endtask
  
@@ -359,7 +499,7 @@
      offer(700, OFFER_UNIFORM);
      measured = 10000;
      for (int c = 0; c < 300 + measured; c++) begin
-@@ -1702,15 +1807,36 @@
+@@ -1702,15 +1912,36 @@
      update_measure = 0;
      offer(0, OFFER_UNIFORM);
      wait_all_idle();
@@ -400,7 +540,135 @@
    // every port bit of every bank set by JOIN and cleared by LEAVE
    function automatic void close_change();
      int bank;
-@@ -1973,47 +2099,81 @@
+@@ -1916,6 +2147,127 @@
+     wait_cycles(8);
+   endtask
+ 
++  // AGE value, 1 to 7 in six draws of ten and otherwise 0 or 8 to 15
++  function automatic bit [3:0] age_value();
++    int pick;
++    pick = random_below(10);
++    if (pick < 6) begin
++      return 4'(1 + random_below(7));
++    end else if (pick < 8) begin
++      return 4'd0;
++    end
++    return 4'(8 + random_below(8));
++  endfunction
++
++  function automatic void age_random_command();
++    bit [11:0] group;
++    bit [7:0] seq;
++    int kind;
++    group = offer_pool[random_below(offer_pool.size())];
++    kind = random_below(100);
++    if (kind < 64) begin
++      void'(send_command(4'(1 + kind % 4), group));
++    end else if (kind < 90) begin
++      seq = send_age(age_value());
++      age_shape[seq] = SHAPE_ONE_BEAT;
++    end else if (kind < 95) begin
++      seq = send_age(4'(random32()), 2 + random_below(2));
++      age_shape[seq] = SHAPE_LONG;
++    end else begin
++      seq = send_age(4'(random32()), 2);
++      void'(beat_queue.pop_back());
++      age_shape[seq] = SHAPE_CUT;
++      if (chance(500)) begin
++        seq = send_age(age_value());
++        age_shape[seq] = SHAPE_ONE_BEAT;
++      end else begin
++        void'(send_command(4'(1 + random_below(4)), group));
++      end
++    end
++
++    // An AGE queued right behind an update is offered while the update's accesses wait.
++    if (kind < 64 && chance(400)) begin
++      seq = send_age(age_value());
++      age_shape[seq] = SHAPE_ONE_BEAT;
++    end
++  endfunction
++
++  // random lookups and updates with AGE commands among them, the threshold changing under load
++  task automatic test_agerandom();
++    bit [11:0] groups [$];
++    int bank [4];
++    int resets;
++    int phase_end;
++    int length;
++    int mode;
++    start_run();
++    age_phase = 1;
++    age_ran = 1;
++    sink_mode = SINK_ALWAYS;
++    for (int k = 0; k < 4; k++) begin
++      bank[k] = random_below(16);
++    end
++    for (int k = 0; k < 24; k++) begin
++      groups.push_back({8'(random_below(6)), 4'(bank[k % 4])});
++    end
++    write_groups(groups);
++    offer_pool.delete();
++    foreach (groups[k]) begin
++      offer_pool.push_back(groups[k]);
++    end
++    offer_rows.delete();
++
++    // Phases of uniform lookups, lookups of the pool, and all lanes on one of the pool's banks,
++    // which makes updates to that bank age.
++    resets = 0;
++    phase_end = cycle;
++    length = cycle + 6000;
++    while (cycle < length) begin
++      if (cycle >= phase_end) begin
++        phase_end = cycle + 100 + random_below(200);
++        mode = random_below(10);
++        offer_mode = mode < 4 ? OFFER_POOL : mode < 7 ? OFFER_BANK : OFFER_UNIFORM;
++        offer_bank = bank[random_below(4)];
++        for (int p = 0; p < 8; p++) begin
++          offer_permille[p] = offer_mode == OFFER_BANK ? 400 + random_below(4) * 200 : random_below(6) * 200;
++        end
++        sink_mode = random_below(4);
++        source_gap_permille = random_below(2) * 300;
++        junk_on = random_below(2) == 1;
++      end
++      if (beat_queue.size() < 6 && (model.idle() || chance(30)) && chance(150)) begin
++        age_random_command();
++      end
++      if (resets < 2 && rst_next && chance(1)) begin
++        resets++;
++        rst_next = 0;
++        wait_cycles(1 + random_below(5));
++        rst_next = 1;
++      end
++      next_cycle();
++    end
++    offer(0, OFFER_POOL);
++    sink_mode = SINK_ALWAYS;
++    wait_all_idle();
++    age_phase = 0;
++
++    $display("agerandom: %0d resets, %0d AGE responses judged: %0d status 0, %0d status 2, %0d status 4 (%0d of them for 0)",
++             resets, age_judged, age_status_count[int'(STATUS_OK)], age_status_count[int'(STATUS_LENGTH)],
++             age_status_count[int'(STATUS_THRESHOLD)], age_zero_count);
++    $display("agerandom: %0d thresholds set with lookups in the lanes, %0d set by an AGE offered while an update waited",
++             age_set_with_lookups, age_set_behind_update);
++    for (int t = 1; t < 8; t++) begin
++      check(age_timed_count[t] > 0, $sformatf("agerandom: no command timed at threshold %0d", t));
++    end
++    check(age_status_count[int'(STATUS_OK)] > 0, "agerandom: no threshold set");
++    check(age_zero_count > 0, "agerandom: no AGE of 0 answered");
++    check(age_status_count[int'(STATUS_THRESHOLD)] > age_zero_count, "agerandom: no AGE of 8 to 15 answered");
++    check(age_status_count[int'(STATUS_LENGTH)] > 0, "agerandom: no AGE of the wrong length answered");
++    check(age_set_with_lookups > 0, "agerandom: no threshold set with lookups in the lanes");
++    check(age_set_behind_update > 0, "agerandom: no threshold set by an AGE offered behind an update");
++    wait_cycles(8);
++  endtask
++
+   // B0 aging: an update access that has waited four cycles takes its bank's next slot
+   function automatic int granted_lane(int when, int bank);
+     int slot;
+@@ -1973,47 +2325,81 @@
      endcase
    endfunction
  
@@ -501,7 +769,7 @@
    // JOIN or LEAVE read in the first cycle it asks (a+2), then eight lanes on the bank from a+3:
    // the write-back ages and is granted in r+5 = a+7.
    task automatic aging_read_at_once(bit [3:0] opcode, bit [11:0] group, output int latency);
-@@ -2162,8 +2322,6 @@
+@@ -2162,8 +2548,6 @@
      bit [11:0] groups [$];
      bit [11:0] group;
      bit [3:0] kinds [5];
@@ -510,7 +778,7 @@
      int saturated [4];
      int chained [5];
      int at_once [2];
-@@ -2191,24 +2349,11 @@
+@@ -2191,24 +2575,11 @@
      wait_cycles(40);
      kinds = '{OP_JOIN, OP_LEAVE, OP_WRITE, OP_READ, OP_JOIN};
      for (int k = 0; k < 4; k++) begin
@@ -537,7 +805,7 @@
      offer(0, OFFER_BANK);
  
      // the age already counting when the next access asks, or reset by an early grant
-@@ -2228,9 +2373,244 @@
+@@ -2228,10 +2599,331 @@
      $display("aging: read after two waits then write-back aged %0d, read aged then write-back free %0d cycles", waited, aged);
      $display("aging: READ after three waits %0d, WRITE after three waits %0d, JOIN with the next bank saturated too %0d cycles",
               read_three, write_three, two_banks);
@@ -545,9 +813,9 @@
 +    // C0's threshold register
 +    threshold_commands();
 +    threshold_saturated(group);
-     wait_cycles(8);
-   endtask
- 
++    wait_cycles(8);
++  endtask
++
 +  // AGE on its own: status, the value returned and the cycle of the response
 +  task automatic threshold_commands();
 +    bit [7:0] seq;
@@ -779,46 +1047,230 @@
 +    wait_all_idle();
 +  endtask
 +
++  // One lane alone at the JOIN's bank presents a lookup in each cycle from a, the cycle in which
++  // the JOIN's start beat is taken. The read takes the bank's slot in a+2+T and the write-back
++  // the one in a+3+2T, so lookup 2T is the first that both push back.
++  task automatic lookup_behind_join(bit [11:0] group, int threshold, int count, output int latency [$]);
++    int a;
++    int lane;
++    bit [7:0] seq;
++    string what;
++    what = $sformatf("%0d lookups behind a JOIN at threshold %0d", count, threshold);
++    lane = 5;
++    wait_all_idle();
++    wait_cycles(3);
++    clear_logs();
++    a = plan_beat();
++    seq = send_command(OP_JOIN, group, a, 1);
++    for (int k = 0; k < count; k++) begin
++      request(lane, {8'(k + 1), group[3:0]}, a + k, 1);
++    end
++    wait_all_idle();
++    wait_cycles(4);
++    check_equal(track_r, a + 2 + threshold, {what, ": read grant"});
++    check_equal(track_w, a + 3 + 2 * threshold, {what, ": write-back grant"});
++    check_equal(command_latency(seq), JOIN_SATURATED[threshold], {what, ": JOIN latency"});
++    check_equal(egress_log[lane].size(), count, {what, ": results"});
++    latency.delete();
++    for (int k = 0; k < egress_log[lane].size(); k++) begin
++      latency.push_back(egress_log[lane][k] - (a + k));
++    end
++  endtask
++
++  task automatic test_lookup8();
++    bit [11:0] groups [$];
++    bit [11:0] group;
++    int latency [$];
++    string what;
++    start_run();
++    sink_mode = SINK_ALWAYS;
++    group = {8'd100, 4'd10};
++    groups.push_back(group);
++    for (int r = 1; r <= 15; r++) begin
++      groups.push_back({8'(r), 4'd10});
++    end
++    write_groups(groups);
++
++    // a stream at 4 and 7 first sees 8 cycles with its ninth and its fifteenth lookup
++    for (int t = 4; t <= 7; t += 3) begin
++      if (t != THRESHOLD_RESET) begin
++        set_threshold(t);
++      end
++      lookup_behind_join(group, t, 2 * t + 1, latency);
++      what = $sformatf("stream behind a JOIN at threshold %0d", t);
++      for (int k = 0; k < latency.size(); k++) begin
++        if (k < 2 * t) begin
++          check(latency[k] <= 7, $sformatf("%s: lookup %0d took %0d cycles", what, k + 1, latency[k]));
++        end else begin
++          check_equal(latency[k], 8, $sformatf("%s: lookup %0d", what, k + 1));
++        end
++      end
++      $display("lookup8: threshold %0d, lookup %0d of a stream left %0d cycles after it was presented", t, 2 * t + 1,
++               latency.size() > 2 * t ? latency[2 * t] : -1);
++    end
++
++    // lookups presented in a, a+1 and a+2 at threshold 1, granted in a+2, a+4 and a+6
++    set_threshold(1);
++    lookup_behind_join(group, 1, 3, latency);
++    if (latency.size() == 3) begin
++      check_equal(latency[0], 6, "threshold 1: first lookup behind the JOIN");
++      check_equal(latency[1], 7, "threshold 1: second lookup behind the JOIN");
++      check_equal(latency[2], lookup8_expect, "threshold 1: third lookup behind the JOIN");
++      $display("lookup8: threshold 1, lookups presented in a, a+1 and a+2 left after %0d, %0d and %0d cycles", latency[0],
++               latency[1], latency[2]);
++    end
+     wait_cycles(8);
+   endtask
+ 
++  // a chained test starts from the stimulus settings of a fresh run
++  function automatic void quiet_stimulus();
++    offer(0, OFFER_UNIFORM);
++    offer_rows.delete();
++    offer_bank = 0;
++    sink_mode = SINK_ALWAYS;
++    source_gap_permille = 0;
++    junk_on = 0;
++  endfunction
++
    initial begin
++    int from;
      model = new();
      test_name = "workload";
-@@ -2244,7 +2624,7 @@
+     void'($value$plusargs("test=%s", test_name));
+@@ -2243,11 +2935,28 @@
+       rng_state = 1;
      end
      cycle = -1;
-     case (test_name)
+-    case (test_name)
 -      "workload": cycle_limit = 20000;
-+      "workload": cycle_limit = 40000;
-       "bits": cycle_limit = 45000;
-       default: cycle_limit = 8000;
-     endcase
-@@ -2283,7 +2663,9 @@
+-      "bits": cycle_limit = 45000;
+-      default: cycle_limit = 8000;
+-    endcase
++
++    // Tests joined by + run one after another in one run, each from its own reset.
++    from = 0;
++    for (int k = 0; k <= test_name.len(); k++) begin
++      if (k == test_name.len() || test_name[k] == "+") begin
++        tests.push_back(test_name.substr(from, k - 1));
++        from = k + 1;
++      end
++    end
++    cycle_limit = 0;
++    plain_timing = 0;
++    foreach (tests[k]) begin
++      case (tests[k])
++        "workload": cycle_limit += 40000;
++        "bits": cycle_limit += 45000;
++        "agerandom": cycle_limit += 12000;
++        default: cycle_limit += 8000;
++      endcase
++      plain_timing |= tests[k] != "agerandom";
++    end
++    lookup8_expect = 8;
++    void'($value$plusargs("lookup8_expect=%d", lookup8_expect));
+     mismatches = 0;
+     failures = 0;
+     rst_next = 0;
+@@ -2283,7 +2992,12 @@
        ack_taken[k] = -1;
        packet_last[k] = -1;
        packet_headers[k] = -1;
 +      packet_threshold[k] = THRESHOLD_RESET;
        header_at[k] = -1;
 +      age_sent[k] = '0;
++      age_shape[k] = SHAPE_NONE;
++      age_behind_update[k] = 0;
++      age_with_lookups[k] = 0;
      end
      packet_seq = '0;
      packet_opcode = '0;
-@@ -2291,12 +2673,16 @@
+@@ -2291,11 +3005,29 @@
      packet_ended = 0;
      waiting = 0;
      headers_seen = 0;
 -    timed_count = 0;
 -    timed_max = 0;
      untimed_count = 0;
--    for (int k = 0; k < 5; k++) begin
--      timed_max_kind[k] = 0;
 +    for (int t = 0; t < 8; t++) begin
 +      timed_count[t] = 0;
 +      timed_max[t] = 0;
 +      for (int k = 0; k < 5; k++) begin
 +        timed_max_kind[t][k] = 0;
 +      end
-     end
++    end
 +    age_checks.delete();
 +    age_checked = 0;
++    age_phase = 0;
++    age_ran = 0;
++    age_shadow = THRESHOLD_RESET;
++    age_judged = 0;
++    age_zero_count = 0;
++    age_set_behind_update = 0;
++    age_set_with_lookups = 0;
+     for (int k = 0; k < 5; k++) begin
+-      timed_max_kind[k] = 0;
++      age_status_count[k] = 0;
++    end
++    for (int t = 0; t < 8; t++) begin
++      age_timed_count[t] = 0;
++      age_timed_max[t] = 0;
+     end
      response_seq = '0;
      out_valid_prev = 0;
-     in_response = 0;
+@@ -2333,20 +3065,27 @@
+     writeback_after_t = 0;
+     running = 1;
+ 
+-    case (test_name)
+-      "workload": test_workload();
+-      "collide": test_collide();
+-      "window": test_window();
+-      "readwrite": test_readwrite();
+-      "reset": test_reset();
+-      "malformed": test_malformed();
+-      "backtoback": test_backtoback();
+-      "burst": test_burst();
+-      "random": test_random();
+-      "bits": test_bits();
+-      "aging": test_aging();
+-      default: fail($sformatf("unknown test %s", test_name));
+-    endcase
++    foreach (tests[k]) begin
++      if (k > 0) begin
++        quiet_stimulus();
++      end
++      case (tests[k])
++        "workload": test_workload();
++        "collide": test_collide();
++        "window": test_window();
++        "readwrite": test_readwrite();
++        "reset": test_reset();
++        "malformed": test_malformed();
++        "backtoback": test_backtoback();
++        "burst": test_burst();
++        "random": test_random();
++        "bits": test_bits();
++        "aging": test_aging();
++        "agerandom": test_agerandom();
++        "lookup8": test_lookup8();
++        default: fail($sformatf("unknown test %s", tests[k]));
++      endcase
++    end
+     finish_run();
+   end
+ 
+--- a/design.json
++++ b/design.json
+@@ -45,9 +45,9 @@
+       "+test=backtoback",
+       "+test=burst",
+       "+test=bits",
+-      "+test=random +seed=1",
+-      "+test=random +seed=2",
+-      "+test=aging"
++      "+test=random+agerandom +seed=1",
++      "+test=random+agerandom +seed=2",
++      "+test=aging+lookup8"
+     ]
+   },
+   "spec": "doc/interface.rst",

@@ -32,5 +32,7 @@ set hold_extra_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_
 # global route: scan links within one leaf net are repaired to 20 ps of hold, every other end to 30 ps
 set hold_margin_scan 20
 
-# clock tree: the trunk's two drivers are held in the row on the centre line
+# clock tree: the trunk's two drivers and the taps are held in the row on the centre line, because
+# legalization put the taps of pairs 2 and 3 a row above it in run 67
 set trunk_drivers_fixed 1
+set clock_taps_fixed 1
