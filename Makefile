@@ -213,6 +213,26 @@ runs/10_eco_c0.png: $(C0_PNR_DIR)/final.stamp scripts/eco_picture.py scripts/lay
 	$(PYTHON) scripts/eco_picture.py $(B0_PNR_DIR)/final.def $(C0_PNR_DIR)/final.def $@ \
 	    $(addprefix --lef ,$(eco_picture_lefs))
 
+# Sign-off's frozen check cannot read C0's DEF with this level's SRAM view (signoff/pending), so this own
+# check holds the level's outline and every pin, with its layer, shape and place, to C0's final DEF.
+# The bad case moves one pin by a track and must fail.
+.PHONY: r64-frozen-pins r64-frozen-pins-bad
+r64-frozen-pins:
+	$(PYTHON) scripts/frame_compare.py $(C0_PNR_DIR)/final.def $(R64_PNR_DIR)/final.def
+
+r64-frozen-pins-bad:
+	@awk '/^PINS/ { pins = 1 } pins && !moved && /[+] (PLACED|FIXED) [(] [0-9]/ { sub(/[(] [0-9]+/, "( 1296"); moved = 1 } 1' \
+	    $(R64_PNR_DIR)/final.def > $(R64_DIR)/frozen_pins_bad.def
+	@if $(PYTHON) scripts/frame_compare.py $(C0_PNR_DIR)/final.def $(R64_DIR)/frozen_pins_bad.def; then \
+	  echo "r64-frozen-pins-bad: a moved pin passed"; exit 1; \
+	else echo "r64-frozen-pins-bad: the moved pin failed, as it should"; fi
+
+# C0 with two 256x64 SRAMs a bank: its routed layout with the SRAMs, registers by unit, clock trunk and pins
+r64_picture_lefs = $(ASAP7)/lef/fakeram_256x64.lef $(foreach vt,R L SL,$(ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+runs/11_c0_ram64.png: $(R64_PNR_DIR)/final.stamp scripts/layout_picture.py
+	$(PYTHON) scripts/layout_picture.py $(R64_PNR_DIR)/final.def $@ --macro fakeram_256x64 \
+	    $(addprefix --lef ,$(r64_picture_lefs))
+
 # the documents' pictures, drawn by flow/picture.tcl
 doc/layout_placed.png: pnr-picture
 	cp $(PNR_DIR)/place.png $@

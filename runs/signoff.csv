@@ -73,6 +73,7 @@ multicast_table_c0,bench_lookups_per_cycle,5.593
 multicast_table_c0,bench_lookups_per_cycle_t1,5.569
 multicast_table_c0,bench_lookups_per_cycle_t7,5.577
 multicast_table_c0,bench_update_latency_max,14
+multicast_table_c0,bench_update_latency_max_agerandom,18
 multicast_table_c0,bench_update_latency_max_t1,8
 multicast_table_c0,bench_update_latency_max_t2,12
 multicast_table_c0,bench_update_latency_max_t3,13
@@ -92,3 +93,27 @@ multicast_table_c0,setup_slack_ns,0.072925
 multicast_table_c0,synth_cells,32760
 multicast_table_c0,timed_endpoints,42244
 multicast_table_c0,wire_length_um,1.18359e+06
+multicast_table_c0_ram64,bench_lookups_per_cycle,5.593
+multicast_table_c0_ram64,bench_lookups_per_cycle_t1,5.569
+multicast_table_c0_ram64,bench_lookups_per_cycle_t7,5.577
+multicast_table_c0_ram64,bench_update_latency_max,14
+multicast_table_c0_ram64,bench_update_latency_max_agerandom,18
+multicast_table_c0_ram64,bench_update_latency_max_t1,8
+multicast_table_c0_ram64,bench_update_latency_max_t2,12
+multicast_table_c0_ram64,bench_update_latency_max_t3,13
+multicast_table_c0_ram64,bench_update_latency_max_t5,16
+multicast_table_c0_ram64,bench_update_latency_max_t6,18
+multicast_table_c0_ram64,bench_update_latency_max_t7,14
+multicast_table_c0_ram64,bench_workload_end_ns,12324.3
+multicast_table_c0_ram64,cell_area_um2,6942.02
+multicast_table_c0_ram64,core_area_um2,60049.8
+multicast_table_c0_ram64,die_area_um2,62513.2
+multicast_table_c0_ram64,excepted_endpoints,0
+multicast_table_c0_ram64,exceptions,2
+multicast_table_c0_ram64,hold_slack_ns,0.014797
+multicast_table_c0_ram64,period_ns,1.111
+multicast_table_c0_ram64,power_mw,145.333
+multicast_table_c0_ram64,setup_slack_ns,0.054172
+multicast_table_c0_ram64,synth_cells,32487
+multicast_table_c0_ram64,timed_endpoints,42564
+multicast_table_c0_ram64,wire_length_um,1.16731e+06
