@@ -33,6 +33,8 @@ These are the times that CI took on this machine:
 ========== =========== ======================================================
 Commit     Time        Conditions
 ========== =========== ======================================================
+a8bcc03    9 minutes   clean checkout, empty HOME, with the two-SRAM level's
+                       groups, C0's new bench runs and the dry-run check
 46d28a2    18 minutes  clean checkout, empty HOME, with C0's groups, and with
                        release 1.4's layouts building beside it
 6a053c4    14 minutes  clean checkout, machine otherwise idle, empty HOME
@@ -130,6 +132,29 @@ Target                       What it checks
                              other layouts of B0's RTL
 ``make equiv``               the synthesized netlist against the RTL
 ``make pnr-loop-slack``      the worst slack of the issue loop after placement
+``make r64-check``           the floorplan of C0 with two 256x64 SRAMs a bank:
+                             die, every pin on its edge and in its order, the
+                             32 SRAMs where the plan puts them (33 items,
+                             PASS on run 69; ``r64-check-bad`` fails on 6)
+``make r64-frozen-pins``     that level's outline and all 1,949 pins against
+                             C0's final DEF, in place of sign-off's frozen
+                             check (``-bad``: one pin moved fails)
+``make dry-run-check``       ``make -n`` of the heavy targets (sign-off,
+                             layouts, hand-off) prints without running any
+                             flow or sign-off: in CI at a8bcc03, 48 targets
+                             and 5,197 lines printed, nothing run;
+                             ``dry-run-check-bad``: a sub-make on a mixed
+                             recipe line is caught
+``make c0-lookup8-bad``      C0's directed test of the lookup that leaves 8
+                             cycles after it was presented at threshold 1,
+                             run with an expected count of 9, must fail on
+                             that count
+``make proof-agewrap``       the proof that the age count's wrap from 7 to 0
+                             cannot be seen at the table's ports. It ends
+                             INCONCLUSIVE after about 28 minutes, so the
+                             target fails, the mutant stays unproved and no
+                             test catches it; ``-bad`` (a count in steps of
+                             two) is NOT-EQUIVALENT, as it must be. Not in CI
 ============================ ================================================
 
 The read-back checks of the hand-off views are in :doc:`integration`

@@ -479,6 +479,46 @@ bank that lookups ask in every cycle. Thresholds 6 and 7 go past the
 16 cycles that the specification allows B0, and A0 and B0 answer AGE with
 status 1 (unknown opcode).
 
+
+C0 with two 256x64 SRAMs a bank
+-------------------------------
+
+The level ``multicast_table_c0_ram64`` is C0 for software and for the
+chip: the same ports, registers and cycle timing, with each bank's 256x128
+SRAM built from two ``fakeram_256x64`` (32 SRAMs, stacked two to a column in
+B0's sixteen columns). Its outline (428.76 x 145.80 um), its 1,947 signal
+pins and its supply pins are B0's and C0's: ``make r64-frozen-pins`` holds
+the outline and every pin, with its layer, shape and place, to C0's final
+DEF (PASS on run 69's layout), and ``make handoff-c0_ram64`` holds its pin
+order to the table above (PASS). Sign-off's frozen check, which would hold
+the same, cannot read C0's DEF with this level's SRAM view and stays open in
+signoff/pending. The clock tree, placement and routing are its own, so the
+views are not C0's: swap all of them.
+
+=============================== ================ ================
+Figure                          C0 (run 60)      Two 256x64 (run 71)
+=============================== ================ ================
+Setup slack, func, SS           +72.9 ps         +54.2 ps
+Hold slack, FF                  +13.2 ps         +14.8 ps
+Port register skew, SS          39.6 ps          39.1 ps
+Power at the workload           81.0 mW          145.3 mW
+  of which SRAMs                65.9 mW          131.0 mW
+Static IR drop, worst rail      1.13%            1.71% (12.0 mV)
+=============================== ================ ================
+
+The supply current doubles with the SRAMs, since each of the 32 counts the
+4 mW that the specification gives for one read every cycle: about 145 mW at
+0.7 V, 131 mW of it in the SRAMs. The worst drop is at the upper SRAMs of
+the stack (VDD at ``bank[3].bank.sram.high``, x 113.3, y 104.5 um; VSS at
+``bank[11].bank.sram.high``), within the 2.5% limit; a chip's IR budget must
+take this level's figure, not C0's.
+
+Its views carry the parasitics of run 69's layout in a SPEF file, as the
+other levels' do. Read back on their own SDC
+(``make handoff-c0_ram64``), they give hold at FF of +6.2 ps and setup at SS
+of +42.0 ps, against +14.8 ps and +54.2 ps at sign-off (run 71), for the
+reasons that "Which hold figure to expect" gives.
+
 B0's 1.0 GHz grade
 ------------------
 
