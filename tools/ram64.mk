@@ -62,13 +62,16 @@ r64-function: r64-src
 	signoff run signoff/multicast_table_c0_ram64.toml --only $(C0_SIGNOFF_GROUPS) -j $(SIGNOFF_JOBS) \
 	    --out $(R64_DIR)/signoff_function
 
-# Sign-off reads the frozen check's start DEF with this level's views alone, to which C0's DEF, built from the
-# 256x128 SRAM, does not link. C0's frame (outline, rows, tracks, vias and pins as they stand) is the start.
-R64_FROZEN_START := $(R64_DIR)/frozen_start.def
+# The frozen check's start is C0's final layout as an OpenROAD database with its masters inside: sign-off reads
+# a .odb start without loading LEF, where a DEF start would be read with this level's SRAM view alone, to which
+# C0's 256x128 SRAMs do not link. openroad writes it, since laypnr's databases are of a newer schema.
+R64_FROZEN_START := $(R64_DIR)/frozen_start.odb
 
-$(R64_FROZEN_START): $(C0_PNR_DIR)/final.stamp scripts/def_frame.py
-	@mkdir -p $(R64_DIR)
-	$(PYTHON) scripts/def_frame.py $(C0_PNR_DIR)/final.def $@
+$(R64_FROZEN_START): $(C0_PNR_DIR)/final.stamp flow/def_to_db.tcl
+	@mkdir -p $(R64_DIR)/logs
+	DB_DEF=$(C0_PNR_DIR)/final.def DB_OUT=$@ DB_MACRO=fakeram_256x128 \
+	  $(OPENROAD) -no_init -no_splash -exit flow/def_to_db.tcl > $(R64_DIR)/logs/frozen_start.log 2>&1 \
+	  && test -s $@ || { tail -n 20 $(R64_DIR)/logs/frozen_start.log; rm -f $@; exit 1; }
 
 r64-signoff: r64-src r64-layout $(R64_FROZEN_START)
 	signoff run signoff/multicast_table_c0_ram64.toml $(SIGNOFF_ARGS) -j $(SIGNOFF_JOBS) \
