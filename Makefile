@@ -96,9 +96,11 @@ c0-checks: c0-src
 SIGNOFF_ARGS ?=
 SIGNOFF_LOGS := $(BUILD)/signoff_logs
 
-# Sign-off runs in two lanes side by side, A0 then B0 then the derivative outline, and the grade then the power
-# and area layout then C0 then C0 with two 256x64 SRAMs a bank, each level's verdict and checks in a log of its own; the logs are printed in that
-# order once both lanes end. A third lane does not fit in 47 GB: the first release 1.3 attempt ran the derivative in a lane
+# Sign-off runs in two lanes side by side, A0 then B0 then the derivative outline then the power and area layout,
+# and the grade then C0 then C0 with two 256x64 SRAMs a bank, each level's verdict and checks in a log of its own;
+# the logs are printed in the order below once both lanes end. Release 1.4's times (A0 57, B0 50, derivative 47,
+# grade 58, power and area 49, C0 53 minutes) put the power and area layout in the first lane, so that the lanes
+# end closer together with the seventh level in the second. A third lane does not fit in 47 GB: the first release 1.3 attempt ran the derivative in a lane
 # of its own, and the kernel's out-of-memory killer stopped A0's sign-off, three sign-offs then holding 6 to 9 GB each.
 signoff: pnr-layout $(PNR_DIR)/place.v b0-synth b0-layout c0-synth c0-layout g1-design g1-layout lp-layout cp-layout \
     r64-layout
@@ -106,9 +108,9 @@ signoff: pnr-layout $(PNR_DIR)/place.v b0-synth b0-layout c0-synth c0-layout g1-
 	@$(SUBMAKE) --no-print-directory release-check > $(SIGNOFF_LOGS)/digests.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/digests.status
 	@{ $(SUBMAKE) --no-print-directory signoff-a0 > $(SIGNOFF_LOGS)/a0.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/a0.status; \
 	   $(SUBMAKE) --no-print-directory signoff-b0 > $(SIGNOFF_LOGS)/b0.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/b0.status; \
-	   $(SUBMAKE) --no-print-directory signoff-cp > $(SIGNOFF_LOGS)/cp.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/cp.status; } & \
+	   $(SUBMAKE) --no-print-directory signoff-cp > $(SIGNOFF_LOGS)/cp.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/cp.status; \
+	   $(SUBMAKE) --no-print-directory signoff-lp > $(SIGNOFF_LOGS)/lp.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/lp.status; } & \
 	 { $(SUBMAKE) --no-print-directory signoff-g1 > $(SIGNOFF_LOGS)/g1.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/g1.status; \
-	   $(SUBMAKE) --no-print-directory signoff-lp > $(SIGNOFF_LOGS)/lp.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/lp.status; \
 	   $(SUBMAKE) --no-print-directory signoff-c0 > $(SIGNOFF_LOGS)/c0.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/c0.status; \
 	   $(SUBMAKE) --no-print-directory signoff-r64 > $(SIGNOFF_LOGS)/r64.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/r64.status; } & \
 	 wait; status=0; \
@@ -213,9 +215,8 @@ runs/10_eco_c0.png: $(C0_PNR_DIR)/final.stamp scripts/eco_picture.py scripts/lay
 	$(PYTHON) scripts/eco_picture.py $(B0_PNR_DIR)/final.def $(C0_PNR_DIR)/final.def $@ \
 	    $(addprefix --lef ,$(eco_picture_lefs))
 
-# Sign-off's frozen check cannot read C0's DEF with this level's SRAM view (signoff/pending), so this own
-# check holds the level's outline and every pin, with its layer, shape and place, to C0's final DEF.
-# The bad case moves one pin by a track and must fail.
+# Beside sign-off's frozen check, this own check holds the level's outline and every pin, with its layer, shape
+# and place, to C0's final DEF, as text. The bad case moves one pin by a track and must fail.
 .PHONY: r64-frozen-pins r64-frozen-pins-bad
 r64-frozen-pins:
 	$(PYTHON) scripts/frame_compare.py $(C0_PNR_DIR)/final.def $(R64_PNR_DIR)/final.def

@@ -84,7 +84,10 @@ C0's testbench is a third patch, ``eco/c0_bench.patch``, which ``c0-src``
 applies after B0's two patches and ``eco/c0_rtl.patch``. It changes
 ``tb/multicast_table_model.sv`` and ``tb/multicast_table_tb.sv`` as B0 left
 them. ``design.json`` keeps B0's twelve runs, which is sign-off's maximum, so
-the C0 tests sit inside the ``workload`` and ``aging`` runs.
+the C0 tests sit inside runs that chain two tests: the threshold phases in
+``workload``, the AGE random run after each ``random`` run
+(``random+agerandom``, seeds 1 and 2), and the lookup test after ``aging``
+(``aging+lookup8``).
 
 The reference model holds the threshold as a control register, 4 after reset
 and set back to 4 at the end of every cycle from t+1 to u. Opcode 5 is AGE. Its
@@ -99,8 +102,9 @@ C0's.
 
 B0's ``malformed`` run sends opcode 5 with the group field ``0x1e1`` and
 expects status 1. In C0 that packet is a valid AGE with threshold 1, so the
-expected status is 0, and the rest of that run ages at 1. The ``random`` runs
-send opcode 5 as before and have their answers checked by the model alone.
+expected status is 0, and the rest of that run ages at 1. B0's ``random`` test
+sends opcode 5 as before and has its answers checked by the model alone; the
+AGE random run below follows it in the same run.
 
 Update latency
 ~~~~~~~~~~~~~~
@@ -127,6 +131,48 @@ runs at 1 or 7 in this run, so ``update_latency_max_t1`` and
 ``update_latency_max_t7`` are the worst update latencies of those two phases.
 The later phases draw new random numbers, so their figures differ from the
 first phase by sampling as well as by threshold.
+
+AGE random run
+~~~~~~~~~~~~~~
+
+``agerandom`` follows B0's ``random`` test in both random runs and changes the
+threshold under load for 6,000 cycles. It writes 24 groups on four random
+banks, then plays phases of 100 to 300 cycles, each drawing anew the lookup
+load (uniform, on the 24 groups, or all lanes on one of the four banks, which
+makes updates there age), the offered rate per pipe, the egress sink's
+back-pressure, gaps in the configuration source and junk on idle inputs.
+Among them it sends random commands: JOIN, LEAVE, WRITE and READ on the
+24 groups, and AGE with a random value (1 to 7 in six draws of ten, else 0
+or 8 to 15) in one beat, in two or three beats, or cut short by the next
+command, and some AGE commands queued right behind an update, so that they
+are offered while its accesses wait. Two short resets fall at random
+points. Every cycle is checked against the reference model, and every
+timed command against the bound of the threshold in effect when its start
+beat was taken.
+
+The run fails unless it timed commands at each threshold from 1 to 7, set
+a threshold, answered an AGE of 0, an AGE of 8 to 15 and an AGE of the
+wrong length, set a threshold with lookups in the lanes, and set one by an
+AGE offered behind an update. Its worst update latency over all thresholds
+prints as ``FIGURE update_latency_max_agerandom``, and commands timed in it
+stay out of ``update_latency_max`` and ``update_latency_max_tT``, so that the
+goal at the reset threshold still reads the reset threshold alone.
+
+Lookup that leaves 8 cycles after it was presented
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``lookup8`` follows ``aging`` in its run. It writes 16 groups in bank 10 and
+sends a JOIN to one of them; lane 5, alone at the bank, presents a lookup in
+every cycle from a, the cycle in which the JOIN's start beat is taken. The
+test holds the JOIN's read grant to a+2+T, its write-back grant to a+3+2T
+and its latency to the table's, and measures each lookup's cycles from
+being presented to leaving. At threshold 4 the ninth
+lookup of the stream and at threshold 7 the fifteenth leave 8 cycles after
+they were presented, and those before them 7 or fewer. At threshold 1,
+lookups presented in cycles a, a+1 and a+2 behind the JOIN leave after 6,
+7 and 8 cycles (doc/interface.rst, Update latency), and the test holds each
+of the three to that count. ``make c0-lookup8-bad`` runs the test expecting
+9 for the third and must fail on that count.
 
 Tests in the aging run
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -169,8 +215,10 @@ reset long after an AGE of 1 or 7      the first JOIN after reset takes 14 cycle
 Results
 ~~~~~~~
 
-These results are from ``make c0-sim`` on this tree, with C0's RTL as
-``eco/c0_rtl.patch`` has it. Every run passed.
+These results are from ``make c0-sim`` on this tree (the bench of commit
+061aaba, the same as that of run 70, which recorded the figures through
+sign-off's bench group), with C0's RTL as ``eco/c0_rtl.patch`` has it. Every
+run passed.
 
 =================== ===================== ===============================================
 Run                 update_latency_max    Other figures
@@ -187,14 +235,33 @@ malformed           10                    update_latency_max_t1 7
 backtoback          14
 burst               10
 bits                10
-random, seed 1      14
-random, seed 2      14
-aging               14                    update_latency_max_t1 11, _t2 12, _t3 13,
-                                          _t5 16, _t6 18, _t7 20
+random+agerandom,   14                    update_latency_max_agerandom 18; 235 AGE
+seed 1                                    answered (106 status 0, 41 status 2, 88 status
+                                          4, 38 of them for 0), 2 resets, 106 thresholds
+                                          set with lookups in the lanes, 55 by an AGE
+                                          offered behind an update; commands timed at
+                                          thresholds 1 to 7: 40, 10, 42, 61, 32, 27, 33,
+                                          worst 11, 10, 13, 14, 16, 18, 11
+random+agerandom,   14                    update_latency_max_agerandom 20; 190 AGE
+seed 2                                    answered (98 status 0, 27 status 2, 65 status
+                                          4, 35 of them for 0), 2 resets, 98 and 50 set;
+                                          timed at 1 to 7: 37, 9, 31, 33, 37, 31, 32,
+                                          worst 11, 11, 13, 14, 16, 18, 20
+aging+lookup8       14                    update_latency_max_t1 11, _t2 12, _t3 13,
+                                          _t5 16, _t6 18, _t7 20; lookup 9 at threshold
+                                          4 and lookup 15 at 7 left after 8 cycles, and
+                                          at 1 the three lookups after 6, 7 and 8
 =================== ===================== ===============================================
 
-The twelve runs took 17.8 s together with the testbench built at ``-O0`` by
-``c0-sim`` on a loaded machine, and 3.7 s in sign-off's own build.
+Each worst latency of the AGE random runs equals or stays under the bound of
+its threshold (11, 12, 13, 14, 16, 18 and 20 cycles). Sign-off keeps the
+first value that the runs print under a figure's name, so run 70 recorded
+``bench_update_latency_max_agerandom`` as 18 (seed 1) and
+``bench_update_latency_max_t1`` and ``_t7`` as the ``workload`` run's 8 and
+14; seed 2's 20 and the ``aging`` run's 11 and 20 are in the table above.
+
+The twelve runs took 32 s together with the testbench built at ``-O0`` by
+``c0-sim`` (``time make c0-sim``).
 
 The first run of this testbench, on the first version of C0's RTL, failed
 ``workload``, ``malformed`` and ``aging``, all at threshold 1 and all on lane
@@ -234,15 +301,30 @@ threshold register without reset, same copy           ``aging`` and both ``rando
 thresholds 9 to 15 accepted, same copy                ``aging`` fails
 ``age`` stopping at 6, same copy                      ``aging`` fails, the JOIN at 7 never ages
 AGE response without its last flag, same copy         ``malformed`` and ``aging`` fail
+the threshold's next value ignoring the AGE that sets ``random+agerandom`` seeds 1 and 2 and
+it (the compare and the response see the old value    ``aging+lookup8`` fail (1,268, 1,561 and 657
+for a cycle), in a copy of this tree's C0 RTL         mismatches); ``random`` seed 1 alone passes
+the urgent compare on the registered threshold in     passes ``random+agerandom`` seeds 1 and 2,
+place of its next value, same copy                    ``aging+lookup8``, ``workload`` and ``malformed``
+lookup test expecting 9 cycles for the third lookup   fails on that count (``make c0-lookup8-bad``)
+at threshold 1
 ===================================================== ==================================================
+
+The urgent compare on the registered threshold differs from C0's only in
+the cycle in which an AGE sets the register. The engine takes an AGE only
+when no command is in progress, so no update access is asked in that cycle
+and the count's next value is 0, which is under every threshold either way.
+By that reasoning the mutant cannot be seen; it was not proved.
 
 The first input was run in a build folder of its own::
 
     make c0-sim BUILD=<folder> C0_PATCHES="eco/b0_rtl.patch eco/b0_bench.patch eco/c0_bench.patch"
 
 The copies of the RTL were built and run by hand with the flags of the
-``sim`` target. The last four inputs were run on ``malformed``, ``aging`` and
-both ``random`` runs only.
+``sim`` target. The four inputs from the threshold after reset to the
+response's last flag were run on ``malformed``, ``aging`` and both ``random``
+runs only, before the AGE random run and the lookup test were added; the two
+threshold compares were run on the runs that their row names.
 
 Known weaknesses
 ~~~~~~~~~~~~~~~~
@@ -250,21 +332,28 @@ Known weaknesses
 * The bound is checked against the threshold that the model holds when the
   start beat is taken. The saturated cases check the model's threshold
   against fixed numbers, but a command timed elsewhere relies on it.
-* The ``random`` runs send a valid AGE only rarely, and in seeds 1 and 2 no
-  command was timed at a threshold other than 4. Random traffic at 1 and 7
-  comes from the ``workload`` phases alone, and thresholds 2, 3, 5 and 6 are
-  seen on the saturated bank only.
+* The AGE random runs time commands at every threshold, but only 10 and 9
+  at threshold 2, whose worst (10 and 11 cycles) never reached its bound of
+  12, and seed 1's worst at threshold 7 is 11 cycles against a bound of 20.
+  A command at the bound at those thresholds is held by the saturated cases
+  of ``aging`` alone.
 * ``age`` stops at 7 only at threshold 7, in the cycle of the urgent grant.
   A count that wrapped to 0 there would change no output, because the switch's
   grant register masks the flag in the next cycle, so no test can catch it.
+  ``make proof-agewrap`` tries to prove that with the equivalence checker on
+  the whole table, as mutants 9 and 104 are proved, and ends INCONCLUSIVE
+  after about 28 minutes, so that target fails; its bad case (the count in
+  steps of two) is NOT-EQUIVALENT, as it must be. The mutant stays unproved
+  and uncaught.
 * The AGE response is checked with the sink always ready, and with it never
   ready around a reset. Other back-pressure is left to the model comparison.
 * Thresholds 6 and 7 take updates past the 16 cycles that the specification
   allows B0 (18 and 20 cycles). That is the trade that software chooses.
 * At threshold 1 an update takes a lane's slot sooner, so a lane alone at its
   bank can see a lookup leave 8 cycles after it was presented with only three
-  lookups in a row (doc/interface.rst, Update latency). The testbench checks
-  such lookups against the model only.
+  lookups in a row (doc/interface.rst, Update latency). The ``lookup8`` test
+  holds that case and the streams at 4 and 7 to their counts; other lookups
+  are checked against the model.
 
 Layout
 ------

@@ -34,9 +34,9 @@ reason = "the scan chains are stitched after the first global placement"
 to_ns = "workload_end_ns"
 
 # The level drops into B0's and C0's place: the same ports, pin placement and order, and outline. Its cells,
-# wires, SRAMs and clock tree are its own. The start is C0's final DEF without its components and nets, written
-# by make (scripts/def_frame.py), because it is read with this level's SRAM view alone.
+# wires, SRAMs and clock tree are its own. The start is C0's final layout as an OpenROAD database with its
+# masters inside, written by make from C0's final DEF (flow/def_to_db.tcl).
 [frozen]
-start = "build/c0_ram64/frozen_start.def"
+start = "build/c0_ram64/frozen_start.odb"
 keep = ["ports", "pins", "pin_order", "outline"]
 reason = "the derivative with two 256x64 SRAMs a bank must drop into C0's place unchanged"
