@@ -137,8 +137,8 @@ Target                       What it checks
                              32 SRAMs where the plan puts them (33 items,
                              PASS on run 69; ``r64-check-bad`` fails on 6)
 ``make r64-frozen-pins``     that level's outline and all 1,949 pins against
-                             C0's final DEF, in place of sign-off's frozen
-                             check (``-bad``: one pin moved fails)
+                             C0's final DEF, as text, beside sign-off's
+                             frozen check (``-bad``: one pin moved fails)
 ``make dry-run-check``       ``make -n`` of the heavy targets (sign-off,
                              layouts, hand-off) prints without running any
                              flow or sign-off: in CI at a8bcc03, 48 targets

@@ -489,10 +489,10 @@ SRAM built from two ``fakeram_256x64`` (32 SRAMs, stacked two to a column in
 B0's sixteen columns). Its outline (428.76 x 145.80 um), its 1,947 signal
 pins and its supply pins are B0's and C0's: ``make r64-frozen-pins`` holds
 the outline and every pin, with its layer, shape and place, to C0's final
-DEF (PASS on run 69's layout), and ``make handoff-c0_ram64`` holds its pin
-order to the table above (PASS). Sign-off's frozen check, which would hold
-the same, cannot read C0's DEF with this level's SRAM view and stays open in
-signoff/pending. The clock tree, placement and routing are its own, so the
+DEF (PASS on run 69's layout), sign-off's frozen check holds its ports,
+pins, pin order and outline to C0's final layout (run 72, 0 changes), and
+``make handoff-c0_ram64`` holds its pin order to the table above (PASS).
+The clock tree, placement and routing are its own, so the
 views are not C0's: swap all of them.
 
 =============================== ================ ================

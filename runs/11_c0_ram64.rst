@@ -79,17 +79,47 @@ Run 71 is ``make r64-signoff SIGNOFF_ARGS=--record`` on run 69's layout
   SIGNOFF FAIL multicast_table_c0_ram64 (not signed off): 28 passed;
   failed: frozen; not applicable: antenna, rebuilt, levels, faults, record
 
-Every check but the frozen one passed. The frozen check reads its start DEF
+Every check but the frozen one passed. The frozen check read its start DEF
 with this level's views alone: C0's final DEF names ``fakeram_256x128``,
 which this level does not have (ODB-0092 in a trial), and the frame of
-that DEF without components (scripts/def_frame.py), tried in run 71, gives a
-start netlist without cells, which the check refuses. The item stays open in
-signoff/pending with a reason starting ``tool:``, and ``make
-r64-frozen-pins`` stands in: it holds the die and all 1,949 pins (net,
-direction, layer, shape and place) of run 69's DEF to C0's final DEF, PASS,
-and its bad case (one pin moved) fails. With the pending row, a whole run
-would end SIGNOFF OPEN; that run was not made. runs/signoff.csv gained the
-level's 24 figures from run 71.
+that DEF without components, tried in run 71, gave a start netlist without
+cells, which the check refuses. The item then stood in signoff/pending with
+a reason starting ``tool:``, and ``make r64-frozen-pins`` stood in: it holds
+the die and all 1,949 pins (net, direction, layer, shape and place) of run
+69's DEF to C0's final DEF, PASS, and its bad case (one pin moved) fails.
+runs/signoff.csv gained the level's 24 figures from run 71.
+
+Run 72: sign-off with the frozen check
+--------------------------------------
+
+The frozen check also takes its start as an OpenROAD database, which it
+reads without loading LEF, so the masters must be inside it. A database
+of C0's final layout written by the router's own tool was refused
+(``incompatible database schema revision 0.139 > 0.129``: its databases
+are newer than sign-off's reader), and one written by openroad from C0's
+final DEF with the 256x128 SRAM's LEF (flow/def_to_db.tcl, 199,558
+instances, 16 of them SRAMs, 1,949 ports) was read, and the check passed
+its four items (ports, pins, pin_order and outline, 0 changes each). That
+start is now the level's (``make`` writes build/c0_ram64/frozen_start.odb
+from C0's final DEF), the pending row is gone, and ``make
+r64-frozen-pins`` stays as an own check beside it.
+
+Run 72 is ``make r64-signoff SIGNOFF_ARGS=--record`` at commit 286e052 on
+the same layout, built again from an empty build folder (26 minutes with
+the start's database)::
+
+  PASS  frozen       4 of 4 items passed
+  PASS  goals        4 of 4 items passed
+  N/A   record       24 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS multicast_table_c0_ram64: 29 passed; not applicable:
+  antenna, rebuilt, levels, faults, record
+
+runs/signoff.csv came out byte for byte as run 71 left it, so every figure
+of run 71 below stands for run 72 too. The frozen check's own figures
+(cells added 9,398, removed 16,522, resized 23,297, moved 37,452, nets
+rerouted 64,319 against C0) count the new layout's differences from C0's
+and judge nothing, since only ports, pins, pin order and outline are
+kept.
 
 Figures against C0 (run 60) and the new layout of B0 (run 40). Runs 40 and
 60 are those runs' records (runs/08_b0_power_area.rst,
@@ -208,6 +238,5 @@ views' own SDC).
 The picture is ``make runs/11_c0_ram64.png`` (scripts/layout_picture.py on
 run 69's final DEF).
 
-Open: the frozen check (tool row above); release 1.5, which is to rebuild
-all seven layouts and sign them off with the release bars from one clean
-checkout, has not been run.
+Release 1.5 rebuilds all seven layouts and signs them off with the release
+bars from one clean checkout (doc/release.rst).

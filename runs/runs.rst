@@ -6,7 +6,7 @@ corner (0.63 V, 100 C) in ps, and hold is at FF for the sign-off runs.
 Placement runs use ideal clocks and estimated wires, so their hold figure is
 only a first look. Overflow is global routing's, in tracks, and DRC counts
 the markers beyond those that stock blocks show. runs/signoff.csv holds the
-figures that sign-off recorded for runs 12, 15, 21, 40, 54, 60, 70 and 71. Runs 18 to 21 are the
+figures that sign-off recorded for runs 12, 15, 21, 40, 54, 60, 70, 71 and 72. Runs 18 to 21 are the
 1.0 GHz grade of B0, timed at 1.0 ns; their global-route figures are in
 runs/07_grade_1ghz.rst. Runs 25 to 40 are the new layout of B0 for power and
 area, and runs 41 to 44 are release 1.2; the rows here are the runs that decided something, flow figures for the
@@ -17,11 +17,12 @@ figures for the trials in the same way. Runs 55 to 59 are release 1.3 (doc/relea
 the same files as runs 12, 15, 21, 40 and 54, whose overflow and area they
 repeat. Run 60 is stepping C0 by ECO on B0's database (runs/10_eco_c0.rst),
 and runs 61 to 66 are release 1.4 on the same files as runs 12, 15, 21, 40,
-54 and 60. Runs 67 to 71 are C0 with two 256x64 SRAMs a bank
+54 and 60. Runs 67 to 72 are C0 with two 256x64 SRAMs a bank
 (runs/11_c0_ram64.rst): runs 67 and 68 the two SRAM arrangements at global
 route, run 69 the adopted layout, run 70 C0's bench figures recorded again
-with the new bench runs (``signoff run --only bench --record``), and run 71
-the level's sign-off with ``--record``. Runs 45 to 48 ran on the files that
+with the new bench runs (``signoff run --only bench --record``), and runs 71
+and 72 the level's sign-off with ``--record``, run 72 with the frozen check's
+start as a database. Runs 45 to 48 ran on the files that
 were then committed as 33ea5de, with the settings that their rows name. Each record is in the file named in
 the last column.
 
@@ -671,6 +672,16 @@ the last column.
    * - 71
      - 061aaba
      - two 256x64 a bank sign-off --record (frozen fails, tool)
+     - +54.2
+     - 0
+     - +14.8
+     - n/a
+     - 0
+     - 6,942 in cells
+     - :doc:`11_c0_ram64`
+   * - 72
+     - 286e052
+     - two 256x64 a bank sign-off --record, frozen start as a database (PASS)
      - +54.2
      - 0
      - +14.8
