@@ -60,7 +60,8 @@ CONTROL104_BAD_EDIT = /^      read_step <= 2.d0;$$/s/2.d0;/header_due ? 1 : load
 # therefore made on the whole table, where the switch that took the urgent grant reports it in the
 # next cycle. The SRAMs are boxes compared at their pins, and two cycles of rst_n set every control
 # register, as in make equiv. eqcheck 0.14.0 ends this proof INCONCLUSIVE after about 28 minutes
-# (no relation between the registers found), so the target fails and the mutant stays unproved.
+# (no relation between the registers found), so the target fails. make proof-agewrap-induct proves the
+# same mutant (this edit) by k-induction in SymbiYosys on the engine and the bank switches instead.
 AGEWRAP_SOURCES = $(C0_SRC)/rtl/update_engine.sv $(filter-out %/update_engine.sv,$(shell cat $(C0_SRC)/rtl/rtl.f))
 AGEWRAP_RESET_CYCLES ?= 2
 AGEWRAP_WALL ?= 3600
