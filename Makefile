@@ -73,7 +73,42 @@ ci-flow: pnr-place pnr-check pnr-check-bad pnr-picture handoff-check-bad
 
 ci: function ci-flow early b0-function c0-function g1-function lp-function cp-function r64-function dry-run-check \
     dry-run-check-bad proof-survivor9 proof-survivor9-bad \
-    proof-control104 proof-control104-a0 proof-control104-bad
+    proof-control104 proof-control104-a0 proof-control104-bad proof-agewrap-induct proof-agewrap-induct-bad
+
+# The age-wrap mutant by k-induction with SymbiYosys: C0's engine and bank switches against a copy whose age
+# wraps from 7 to 0 (tests/agewrap_miter.sv, which says why the rest of the table is left out). The proof and
+# a cover of the wrap must pass. The bad case, the copy's count in steps of two, searches the outputs alone
+# and must fail on them.
+AGEWRAP_INDUCT_DIR := $(BUILD)/mutant_proof/agewrap_induct
+AGEWRAP_INDUCT_FILES = $(addprefix $(C0_SRC)/rtl/,update_engine.sv reset_pin.sv bank_switch.sv switch_cluster.sv) \
+    tests/agewrap_miter.sv tests/agewrap_miter.sby
+
+# folder, sed edit of the copy, which must change one line besides the module's name
+agewrap_induct_setup = rm -rf $(1) && mkdir -p $(1) && cp $(AGEWRAP_INDUCT_FILES) $(1)/ && \
+    sed -e 's/^module update_engine /module update_engine_agewrap /' -e '$(2)' $(C0_SRC)/rtl/update_engine.sv \
+      > $(1)/update_engine_agewrap.sv && \
+    { [ "$$(diff $(C0_SRC)/rtl/update_engine.sv $(1)/update_engine_agewrap.sv | grep -c '^>')" = 2 ] \
+      || { echo "$@: the edit did not change one line besides the module's name"; exit 1; }; }
+
+.PHONY: proof-agewrap-induct proof-agewrap-induct-bad
+proof-agewrap-induct: c0-src
+	@$(call agewrap_induct_setup,$(AGEWRAP_INDUCT_DIR)/wrap,$(AGEWRAP_EDIT))
+	@cd $(AGEWRAP_INDUCT_DIR)/wrap && for task in prove cover; do \
+	  timeout 1200 sby -f agewrap_miter.sby $$task > $$task.log 2>&1; status=$$?; \
+	  if [ $$status -ne 0 ] || ! grep -q 'DONE (PASS, rc=0)' $$task.log; then \
+	    tail -n 20 $$task.log; echo "proof-agewrap-induct: $$task ended with exit $$status, not PASS"; exit 1; \
+	  fi; \
+	  echo "proof-agewrap-induct: $$task PASS: $$(grep -o 'successful proof by k-induction\|reached cover statement.*' $$task.log | head -n 1)"; \
+	done
+
+proof-agewrap-induct-bad: c0-src
+	@$(call agewrap_induct_setup,$(AGEWRAP_INDUCT_DIR)/bad,$(AGEWRAP_BAD_EDIT))
+	@cd $(AGEWRAP_INDUCT_DIR)/bad && timeout 1200 sby -f agewrap_miter.sby bmc > bmc.log 2>&1; status=$$?; \
+	if [ $$status -eq 2 ] && grep -q 'DONE (FAIL, rc=2)' bmc.log && grep -q 'failed assertion' bmc.log; then \
+	  echo "proof-agewrap-induct-bad: the outputs differ ($$(grep -o 'failed assertion.*' bmc.log | head -n 1)), as they must"; \
+	else \
+	  tail -n 20 bmc.log; echo "proof-agewrap-induct-bad: exit $$status without a difference at the outputs, expected one"; exit 1; \
+	fi
 
 # The three steppings from the checkout to GDS, B0 by its patch on A0's database and C0 by its patch on B0's,
 # B0's 1.0 GHz grade, B0 laid out again for power and area, B0 in the derivative outline and C0 with two 256x64

@@ -149,12 +149,23 @@ Target                       What it checks
                              cycles after it was presented at threshold 1,
                              run with an expected count of 9, must fail on
                              that count
-``make proof-agewrap``       the proof that the age count's wrap from 7 to 0
-                             cannot be seen at the table's ports. It ends
-                             INCONCLUSIVE after about 28 minutes, so the
-                             target fails, the mutant stays unproved and no
-                             test catches it; ``-bad`` (a count in steps of
-                             two) is NOT-EQUIVALENT, as it must be. Not in CI
+``make proof-agewrap``       the proof by the equivalence checker that the
+                             age count's wrap from 7 to 0 cannot be seen at
+                             the table's ports. It ends INCONCLUSIVE after
+                             about 28 minutes, so the target fails; ``-bad``
+                             (a count in steps of two) is NOT-EQUIVALENT, as
+                             it must be. Not in CI
+``proof-agewrap-induct``     the same mutant by k-induction in SymbiYosys
+                             (tests/agewrap_miter.sv): C0's engine and bank
+                             switches against the mutant's, every other
+                             input free, with three invariants (registers
+                             equal but the age; the ages equal, or 7 against
+                             0 in a cycle that sees a grant; the urgent flag
+                             equal to age >= threshold). PASS by k-induction
+                             at depth 6, and its cover reaches the wrap (step
+                             18); ``-bad`` (the copy counting in steps of
+                             two, the outputs alone asserted) fails on the
+                             outputs at step 9. Both in CI, 2 minutes
 ============================ ================================================
 
 The read-back checks of the hand-off views are in :doc:`integration`

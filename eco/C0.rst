@@ -337,14 +337,20 @@ Known weaknesses
   12, and seed 1's worst at threshold 7 is 11 cycles against a bound of 20.
   A command at the bound at those thresholds is held by the saturated cases
   of ``aging`` alone.
-* ``age`` stops at 7 only at threshold 7, in the cycle of the urgent grant.
-  A count that wrapped to 0 there would change no output, because the switch's
-  grant register masks the flag in the next cycle, so no test can catch it.
+* ``age`` stops at 7 only where the urgent grant is already made. A count
+  that wrapped to 0 there changes no output, so no test can catch it.
   ``make proof-agewrap`` tries to prove that with the equivalence checker on
   the whole table, as mutants 9 and 104 are proved, and ends INCONCLUSIVE
   after about 28 minutes, so that target fails; its bad case (the count in
-  steps of two) is NOT-EQUIVALENT, as it must be. The mutant stays unproved
-  and uncaught.
+  steps of two) is NOT-EQUIVALENT, as it must be. ``make
+  proof-agewrap-induct`` proves it instead by k-induction in SymbiYosys on
+  C0's engine and bank switches against the mutant's, with the rest of the
+  table's inputs to them free (tests/agewrap_miter.sv): in the cycle in
+  which C0's count stays at 7 and the mutant's wraps, no grant is seen and
+  the flag is up, so the bank's switch grants the update and both counts
+  load the same value in the next cycle. The proof passes with three
+  invariants that it proves too, its cover reaches the wrap, and its bad
+  case (steps of two, only the outputs asserted) fails on the outputs.
 * The AGE response is checked with the sink always ready, and with it never
   ready around a reset. Other back-pressure is left to the model comparison.
 * Thresholds 6 and 7 take updates past the 16 cycles that the specification
