@@ -314,7 +314,12 @@ The urgent compare on the registered threshold differs from C0's only in
 the cycle in which an AGE sets the register. The engine takes an AGE only
 when no command is in progress, so no update access is asked in that cycle
 and the count's next value is 0, which is under every threshold either way.
-By that reasoning the mutant cannot be seen; it was not proved.
+By that reasoning the mutant cannot be seen; it was not proved. A trial of
+the age-wrap proof's harness (tests/agewrap_miter.sv) on this mutant, with
+both copies starting in reset and the added invariant that an AGE never
+sets the register while the engine asks, passed the base case to depth 10
+but its induction step did not close (UNKNOWN): it needs an invariant on the
+engine's command state, which was not written.
 
 The first input was run in a build folder of its own::
 
