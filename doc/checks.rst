@@ -33,6 +33,9 @@ These are the times that CI took on this machine:
 ========== =========== ======================================================
 Commit     Time        Conditions
 ========== =========== ======================================================
+2ace5b7    19 minutes  clean checkout, empty HOME, with the age-wrap proof by
+                       induction and its bad case, and with release 1.5's
+                       first two sign-offs running beside it
 a8bcc03    9 minutes   clean checkout, empty HOME, with the two-SRAM level's
                        groups, C0's new bench runs and the dry-run check
 46d28a2    18 minutes  clean checkout, empty HOME, with C0's groups, and with
