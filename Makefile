@@ -263,6 +263,24 @@ r64-frozen-pins-bad:
 	  echo "r64-frozen-pins-bad: a moved pin passed"; exit 1; \
 	else echo "r64-frozen-pins-bad: the moved pin failed, as it should"; fi
 
+# Hold at FF into each of the 32 SRAMs' inputs of C0 with two 256x64 SRAMs a bank, from its routed netlist and
+# sign-off's FF parasitics (run make r64-signoff first); the table is committed. The bad case names the other
+# SRAM, of which the netlist has none, and must fail.
+R64_SRAM_HOLD_SPEF = $(R64_DIR)/signoff/multicast_table_c0_ram64/parasitics/FF.spef
+.PHONY: r64-sram-hold r64-sram-hold-bad
+r64-sram-hold:
+	@test -f $(R64_SRAM_HOLD_SPEF) || { echo "r64-sram-hold: $(R64_SRAM_HOLD_SPEF) is missing"; exit 1; }
+	SRAM_HOLD_NETLIST=$(R64_PNR_DIR)/final.v SRAM_HOLD_SPEF=$(R64_SRAM_HOLD_SPEF) SRAM_HOLD_MACRO=fakeram_256x64 \
+	  SRAM_HOLD_OUT=runs/11_c0_ram64_sram_hold.txt sta -no_splash -exit scripts/sram_hold.tcl \
+	  > $(R64_DIR)/sram_hold.log 2>&1 || { grep sram_hold $(R64_DIR)/sram_hold.log; exit 1; }
+	@grep sram_hold: $(R64_DIR)/sram_hold.log
+
+r64-sram-hold-bad:
+	@if SRAM_HOLD_NETLIST=$(R64_PNR_DIR)/final.v SRAM_HOLD_SPEF=$(R64_SRAM_HOLD_SPEF) SRAM_HOLD_MACRO=fakeram_256x128 \
+	    SRAM_HOLD_OUT=$(R64_DIR)/sram_hold_bad.txt sta -no_splash -exit scripts/sram_hold.tcl \
+	    > $(R64_DIR)/sram_hold_bad.log 2>&1; then echo "r64-sram-hold-bad: a netlist without the SRAM passed"; exit 1; \
+	 else grep 'sram_hold: FAIL' $(R64_DIR)/sram_hold_bad.log && echo "r64-sram-hold-bad: failed, as it should"; fi
+
 # C0 with two 256x64 SRAMs a bank: its routed layout with the SRAMs, registers by unit, clock trunk and pins
 r64_picture_lefs = $(ASAP7)/lef/fakeram_256x64.lef $(foreach vt,R L SL,$(ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 runs/11_c0_ram64.png: $(R64_PNR_DIR)/final.stamp scripts/layout_picture.py

@@ -139,6 +139,11 @@ Target                       What it checks
                              die, every pin on its edge and in its order, the
                              32 SRAMs where the plan puts them (33 items,
                              PASS on run 69; ``r64-check-bad`` fails on 6)
+``make r64-sram-hold``       hold at FF into every input of that level's 32
+                             SRAMs, from the routed netlist and sign-off's
+                             FF parasitics, written to
+                             runs/11_c0_ram64_sram_hold.txt (``-bad``: a
+                             netlist without the named SRAM fails)
 ``make r64-frozen-pins``     that level's outline and all 1,949 pins against
                              C0's final DEF, as text, beside sign-off's
                              frozen check (``-bad``: one pin moved fails)

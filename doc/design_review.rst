@@ -263,7 +263,7 @@ cases of that review that showed no fault.
      - The grant register to SRAM hold margin was C0's +27.6 ps at FF, measured on A0's tree with a BUFx24 leaf for each SRAM and two gates; here each address net drives two SRAM pins and each SRAM has a BUFx8 leaf of its own
      - medium
      - The hold slack into every SRAM's address and enable pins is read on this level's tree
-     - Sign-off's hold at FF (run 69), SRAM input hold per SRAM in runs/11_c0_ram64.rst
+     - Sign-off's hold at FF (runs 71 and 72); every input of all 32 SRAMs timed at FF by ``make r64-sram-hold`` (worst +34.0 ps, runs/11_c0_ram64.rst)
    * - M3
      - The read pins of bits 64 to 127 were said to move up 42 um; the upper SRAM's read pins sit at 83.4 to 101.5 um against B0's 59.5 to 77.7 um, 24 um higher
      - low

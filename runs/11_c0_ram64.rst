@@ -194,10 +194,22 @@ inputs, against C0's 8,346 that mostly pad scan links. The clock tree has
 182 more buffers than C0's for its 32 SRAM clock pins, each on its own leaf
 buffer.
 
-Hold at the SRAMs' inputs (review row M2): the worst at FF in sign-off's
-func timing table of run 71 is +127.1 ps, at ``bank[11].bank.sram.low``
-(+129.1 ps at its ``high``). That table lists only its worst endpoints, and
-it holds inputs of 14 of the 32 SRAMs; the other 18 are not in it.
+Hold at the SRAMs' inputs (review row M2): ``make r64-sram-hold``
+(scripts/sram_hold.tcl, OpenSTA at FF in func mode on run 69's routed
+netlist with the FF parasitics of run 72's sign-off folder) times all 74
+inputs but the clock of each of the 32 SRAMs and writes the worst of each
+SRAM to runs/11_c0_ram64_sram_hold.txt. The worst is +34.0 ps, at
+``bank[15].bank.sram.low/we_in`` from the switch's ``grant_write``, then
++34.5 ps at ``bank[4].bank.sram.high/addr_in[6]`` from ``grant_row[6]``;
+the best SRAM's worst is +74.3 ps and the median +57.9 ps. The worst pin is
+an address pin in 14 SRAMs, a write enable in 8, a write data pin in 8 and
+the chip enable in 2. Each of the 32 figures equals, to 0.1 ps, the worst
+SRAM-input hold slack in sign-off's own per-endpoint table of run 72
+(timing/func/FF/sta.tsv), and C0's worst was +27.6 ps (run 60). An earlier
+version of this record quoted +127.1 ps from sign-off's report of its worst
+paths, which lists only 14 of the SRAMs; that figure was not the worst.
+``make r64-sram-hold-bad`` names the 256x128 SRAM, of which the netlist has
+none, and fails.
 
 Unit distances (``scripts/unit_distance.py --macro fakeram_256x64`` on run
 69's DEF, as in run 54: each register's distance to the nearer of its bank's
