@@ -3,11 +3,140 @@ Releases
 
 A release of the multicast group table is a clean checkout of one commit
 that gives SIGNOFF PASS with the release bars for every design in it.
-Release 1.4 (commit 46d28a2, runs 61 to 66) holds all six designs, release
+Release 1.5 (commit 286e052, runs 73 to 79) holds all seven designs, release
+1.4 (commit 46d28a2, runs 61 to 66) the first six, release
 1.3 (commit 93b04fd, runs 55 to 59) the first five, release
 1.2 (66dfc6f, runs 41 to 44) the first four, release 1.1 (21bbdf8, runs 22
 to 24) A0, B0 and the grade, and release 1.0 (636b3c6, runs 16 and 17) A0
 and B0.
+
+Release 1.5
+-----------
+
+Release 1.5 adds C0 with each bank in two 256x64 SRAMs (level
+``multicast_table_c0_ram64``) to release 1.4's six designs. It is C0's RTL
+with a second wrapper of the table SRAM that holds two ``fakeram_256x64``,
+one for bits 0 to 63 and one for bits 64 to 127, laid out in full in B0's
+outline with B0's and C0's pins, the 32 SRAMs stacked two to a column in
+B0's sixteen columns (doc/plan.rst, C0 with two 256x64 SRAMs a bank;
+runs/11_c0_ram64.rst). It gave SIGNOFF PASS with ``--record`` on the layout
+of commit 061aaba, rebuilt at 286e052, in the project's build (run 72)
+before the release. C0's bench gained the AGE random runs and the directed
+test of the 8-cycle lookup (eco/C0.rst), and its figures were recorded again
+(run 70). No RTL, constraint or floorplan of the six earlier designs was
+changed, and ``make signoff`` now runs the new layout of B0 in the first
+lane, so that the lanes end closer together.
+
+All seven were signed off from a clean checkout of commit 286e052 by ``make
+-j2 signoff SIGNOFF_ARGS=--release``, which rebuilt A0 to GDS, B0 by its
+patch on A0's database, C0 by its patch on B0's, and the grade, the new
+layout, the derivative outline and the two-SRAM level by their own synthesis
+and layout (12 minutes); compared the six released layouts' DEF and netlist
+files with runs/release.sha256 (all twelve OK); ran the seven sign-offs with
+the release bars in two lanes, A0, B0, the derivative outline and the new
+layout in one and the grade, C0 and the two-SRAM level in the other; proved
+the routed netlists of B0, the new layout and the derivative outline equal
+to B0's RTL and those of C0 and the two-SRAM level equal to their RTL
+(EQUIVALENT, with the scan enable low); and ran the own checks on all seven
+routed designs (runs 73 to 79, 129 minutes from the checkout to the last
+verdict, with CI running beside the first two sign-offs). The checkout stood
+beside the locked copy, so sign-off's lock check ran and passed on each
+level. Every own check passed on all seven, the derivative's floorplan check
+with B0's pin order on each edge and the two-SRAM level's floorplan check
+(33 items) with it too.
+
+========== ==================================== ================================
+Design     What it is                           Verdict
+========== ==================================== ================================
+A0         the first stepping, RTL frozen at    SIGNOFF PASS, 29 passed, with the
+           e271ce3                              release bars (run 73)
+B0         A0 with the bounded-update rule, by  SIGNOFF PASS, 30 passed, with the
+           ECO on A0's routed database          release bars (run 74)
+B0 1.0 GHz B0's RTL in full at 1.0 ns, dropped  SIGNOFF PASS, 30 passed, with the
+           into B0's place                      release bars (run 75)
+B0, new    B0's RTL in full at 900 MHz for      SIGNOFF PASS, 30 passed, with the
+layout     power and area, dropped into B0's    release bars (run 76)
+           place
+B0,        B0's RTL in full at 900 MHz in the   SIGNOFF PASS, 30 passed, with the
+derivative derivative die, 15% shorter          release bars (run 77)
+outline
+C0         B0 with a programmable age           SIGNOFF PASS, 30 passed, with the
+           threshold, by ECO on B0's routed     release bars (run 78)
+           database
+C0, two    C0's RTL with each bank in two       SIGNOFF PASS, 30 passed, with the
+256x64     256x64 SRAMs, in full in B0's place  release bars (run 79)
+SRAMs
+========== ==================================== ================================
+
+The record check passed on each level (16 of 16 figures on the first five,
+26 of 26 on C0 and on the two-SRAM level), so the figures of runs 12, 15,
+21, 40, 54, 70 (C0's bench) and 72 in runs/signoff.csv came out the same
+to the digits recorded. The two-SRAM level's DEF and netlist files were
+byte for byte those of run 72 in the project's build, and its GDS was equal
+to run 72's but for the writer's dates (scripts/gds_compare.py). ``make
+release-digests`` in the release checkout then added its two digests to
+runs/release.sha256, and the other twelve lines are unchanged. The release
+is tagged v1.5 at 286e052. Each sign-off with its proof and checks took 23
+to 38 minutes in its lane (A0 37, B0 33, the derivative 23, the new layout
+23, the grade 38, C0 32 and the two-SRAM level 27 minutes).
+
+The two-SRAM level's views were written and read back in the project's
+build on run 72's files (``make handoff-c0_ram64``, PASS: hold at FF +6.2
+ps, at TT +12.3 ps and at SS +18.4 ps, setup at SS +42.0 ps on the views'
+own SDC), not in the release checkout. The commits after 286e052 add the
+proof of the age-wrap mutant by k-induction, the table of hold into every
+SRAM input of the two-SRAM level, and documents; none of them is read by
+the sign-offs.
+
+The two-SRAM level's figures (run 72, the same in run 79) against C0's (run
+60) and the new layout of B0's (run 40):
+
+========================================= ============= ============= =============
+Figure                                    New layout    C0            Two 256x64
+                                          (run 40)      (run 60)      (run 72)
+========================================= ============= ============= =============
+Setup slack, func, SS                     +84.5 ps      +72.9 ps      +54.2 ps
+Hold slack, FF                            +20.4 ps      +13.2 ps      +14.8 ps
+Issue loop slack, own check (final)       +96.8 ps      +94.5 ps      +76.0 ps
+Power at the workload                     79.3 mW       81.0 mW       145.3 mW
+  of which SRAMs                          65.8 mW       65.9 mW       131.0 mW
+Static IR drop, worst rail                1.01%         1.13%         1.71%
+Standard cell area (goal 7,150)           6,940.6 um2   7,619.5 um2   6,942.0 um2
+Placed cells                              46,527        53,961        46,821
+Hold cells                                1,746         8,346         1,960
+SLVT share                                0.4%          1.5%          0.6%
+Wire, all signal nets                     1,175.8 mm    1,183.6 mm    1,167.3 mm
+Wire, response crossbar                   285.8 mm      278.0 mm      239.3 mm
+Lookups per cycle (goal 5.5)              5.593         5.593         5.593
+Worst update latency, reset threshold     14            14            14
+========================================= ============= ============= =============
+
+What stays open in 1.5
+~~~~~~~~~~~~~~~~~~~~~~
+
+No limit of the specification is missed, no check is waived, and
+signoff/pending and tb/pending list nothing. Release 1.4's points stand for
+its six designs, but for those that this release answers: C0's random runs
+now change the threshold under load (the AGE random runs), the lookup that
+leaves 8 cycles after it was presented at threshold 1 has a directed test,
+and the age-wrap mutant is proved unobservable by k-induction
+(``make proof-agewrap-induct``; the equivalence checker's proof of it still
+ends INCONCLUSIVE). Open:
+
+* The two-SRAM level's power and IR drop take 4 mW for each of the 32
+  SRAMs, the specification's figure for its SRAM, since none is given for
+  the 256x64 one; its SRAM view is typical only, so both are estimates. A
+  chip's IR budget must take this level's 1.71%, not C0's.
+* Its issue loop has 54.2 ps of setup at sign-off, 18.7 ps less than C0's;
+  the cause of the loss was not traced.
+* A probe mutant of C0 that compares the urgent flag with the registered
+  threshold instead of its next value passes every run, and its proof by
+  induction did not close: it is unobservable by reasoning only
+  (eco/C0.rst, Broken inputs).
+* The hand-off SDC still drives no input, on purpose, so the views read less
+  hold at FF than sign-off (+6.2 ps against +14.8 ps on the two-SRAM level).
+* Thresholds 6 and 7 still take updates past 16 cycles (18 and 20), by
+  design.
 
 Release 1.4
 -----------

@@ -250,5 +250,8 @@ views' own SDC).
 The picture is ``make runs/11_c0_ram64.png`` (scripts/layout_picture.py on
 run 69's final DEF).
 
-Release 1.5 rebuilds all seven layouts and signs them off with the release
-bars from one clean checkout (doc/release.rst).
+Release 1.5 rebuilt all seven layouts from a clean checkout of 286e052 and
+signed them off with the release bars (doc/release.rst): this level's layout
+came out byte for byte as run 72's, and run 79 gave SIGNOFF PASS, 30
+passed, its record check holding all 26 figures of run 72, with its
+equivalence proof and own checks passing.

@@ -22,7 +22,8 @@ and runs 61 to 66 are release 1.4 on the same files as runs 12, 15, 21, 40,
 route, run 69 the adopted layout, run 70 C0's bench figures recorded again
 with the new bench runs (``signoff run --only bench --record``), and runs 71
 and 72 the level's sign-off with ``--record``, run 72 with the frozen check's
-start as a database. Runs 45 to 48 ran on the files that
+start as a database. Runs 73 to 79 are release 1.5 (doc/release.rst) on the
+same files as runs 12, 15, 21, 40, 54, 60 and 72. Runs 45 to 48 ran on the files that
 were then committed as 33ea5de, with the settings that their rows name. Each record is in the file named in
 the last column.
 
@@ -682,6 +683,76 @@ the last column.
    * - 72
      - 286e052
      - two 256x64 a bank sign-off --record, frozen start as a database (PASS)
+     - +54.2
+     - 0
+     - +14.8
+     - n/a
+     - 0
+     - 6,942 in cells
+     - :doc:`11_c0_ram64`
+   * - 73
+     - 286e052
+     - A0 release 1.5 sign-off (GDS)
+     - +134
+     - 0
+     - +13.6
+     - 28
+     - 0
+     - 30,030
+     - :doc:`08_b0_power_area`
+   * - 74
+     - 286e052
+     - B0 release 1.5 sign-off (GDS)
+     - +73.1
+     - 0
+     - +13.3
+     - n/a
+     - 0
+     - 30,084
+     - :doc:`08_b0_power_area`
+   * - 75
+     - 286e052
+     - grade release 1.5 sign-off (GDS)
+     - +26.2
+     - 0
+     - +14.8
+     - 25
+     - 0
+     - 29,934
+     - :doc:`08_b0_power_area`
+   * - 76
+     - 286e052
+     - new layout release 1.5 sign-off (GDS)
+     - +84.5
+     - 0
+     - +20.4
+     - 44
+     - 0
+     - 6,941 in cells
+     - :doc:`08_b0_power_area`
+   * - 77
+     - 286e052
+     - derivative release 1.5 sign-off (GDS)
+     - +97.9
+     - 0
+     - +20.2
+     - 24
+     - 0
+     - 7,019 in cells
+     - :doc:`09_b0_compact`
+   * - 78
+     - 286e052
+     - C0 release 1.5 sign-off (GDS)
+     - +72.9
+     - 0
+     - +13.2
+     - n/a
+     - 0
+     - 7,619 in cells
+     - :doc:`10_eco_c0`
+   * - 79
+     - 286e052
+     - two 256x64 a bank release 1.5 sign-off (GDS)
      - +54.2
      - 0
      - +14.8
