@@ -33,6 +33,8 @@ These are the times that CI took on this machine:
 ========== =========== ======================================================
 Commit     Time        Conditions
 ========== =========== ======================================================
+d6cde94    14 minutes  clean checkout, empty HOME, machine otherwise idle,
+                       after release 1.5
 2ace5b7    19 minutes  clean checkout, empty HOME, with the age-wrap proof by
                        induction and its bad case, and with release 1.5's
                        first two sign-offs running beside it
