@@ -141,8 +141,9 @@ Configuration packets
 
 Software sends commands as packets on ``config_in`` and receives one response
 packet per command on ``config_out``. Both streams use valid and ready, and a
-beat is transferred in a cycle in which both are high. ``_start`` marks a
-packet's first beat and ``_last`` its last. A one-beat packet has both.
+beat is transferred in a cycle in which both are high. The source may change
+or withdraw a beat that has not been taken. ``_start`` marks a packet's first
+beat and ``_last`` its last. A one-beat packet has both.
 
 Command header (first beat)
 
@@ -189,8 +190,8 @@ opcode 5 as unknown (status 1).
 
 While ``config_out_valid`` is low, ``config_out_start``, ``config_out_last``
 and ``config_out_data`` hold their last values. ``config_out_start`` and
-``config_out_last`` are low after reset, and the data is undefined until the
-first beat.
+``config_out_last`` are low after reset. The data is undefined until the
+first beat after power-up, and a reset keeps it.
 
 Framing
 ~~~~~~~
@@ -220,7 +221,7 @@ The table takes at most one beat in two cycles, and takes no beat while a
 command is in progress. The engine is *busy* from the cycle in which a packet
 ends until the cycle in which the last beat of its response is taken, both
 included, and, after a start beat ended a packet, until the held beat has been
-processed. ``config_in_ready`` is high in cycle c+1 exactly when it is low in
+processed, that cycle included. ``config_in_ready`` is high in cycle c+1 exactly when it is low in
 cycle c, the engine is not busy in cycle c, ``rst_n`` is high in cycle c, and
 the table is not in reset in cycle c. The ready register is the one place where
 ``rst_n`` is used ahead of its pin register, so that no beat is taken in the
@@ -325,7 +326,10 @@ write-back granted in 7+T and is acknowledged in 10+T, and a READ is answered
 from 5+T. The worst latency is the larger of the first two, and at 4 it is
 B0's 14. Like B0's 14, these figures hold for packets whose beats come at the
 fastest rate. A WRITE whose source slows its beats down is later by the
-delay.
+delay. A command whose start beat cut a packet short starts after that
+packet's error response has been taken, two cycles later than these figures
+(three for a WRITE) when the response is taken at once, and is outside the
+bound.
 
 ========= ===== ===== ===== ===== ===== ===== =====
 Threshold 1     2     3     4     5     6     7
@@ -382,20 +386,20 @@ the new value from cycle p+1, which is also the first cycle of its response.
 An access that waits in p+1 or later is compared with the new value. AGE
 uses no bank, so it meets no lookup and changes no row.
 
-================================= ============================= ===============================
-Event                             Threshold register            Update accesses
-================================= ============================= ===============================
-good AGE, packet ends in p        new value from p+1            none waits in p; the next
-                                                                command ages against it
-AGE sent while a command is in    unchanged until the AGE is    the waiting access keeps the
-progress                          taken after that command's    old value to its end
-                                  last response beat
-reset, ``rst_n`` low from t to u  4 at the end of every cycle   dropped with the command in
-                                  from t+1 to u                 progress; the first access
-                                                                after reset ages against 4
-AGE whose packet would end in t+1 4 (the reset wins), no        none
-                                  response
-================================= ============================= ===============================
+=================================== ============================= ===============================
+Event                               Threshold register            Update accesses
+=================================== ============================= ===============================
+good AGE, packet ends in p          new value from p+1            none waits in p; the next
+                                                                  command ages against it
+AGE sent while a command is in      unchanged until the AGE is    the waiting access keeps the
+progress                            taken after that command's    old value to its end
+                                    last response beat
+reset, ``rst_n`` low from t to u-1  4 at the end of every cycle   dropped with the command in
+                                    from t+1 to u                 progress; the first access
+                                                                  after reset ages against 4
+AGE whose packet would end in t+1   4 (the reset wins), no        none
+                                    response
+=================================== ============================= ===============================
 
 No update access can be waiting when an AGE is checked, because the engine
 runs one command at a time and takes no beat while a command is in progress.
@@ -435,6 +439,8 @@ cycle after it in which ``rst_n`` is high.
   with its response. The SRAM contents are kept. A write-back granted in cycle
   t or earlier is written, one granted later is not. In C0 the update age
   threshold returns to 4 (see Update age threshold).
+* After power-up the table is undefined, so software writes every group before
+  its lookups start.
 * The parser hunts after reset, so the rest of a packet that was cut off is
   discarded until the next start beat.
 

@@ -248,7 +248,8 @@ Specification                   Assumed by the model
 Credits, "the same ``rst_n``"   the counters register ``rst_n`` like the table,
                                 so they are reset at the end of cycles t+1 to u
 Ready, busy                     a packet that ends in cycle c makes c busy, and
-                                the held beat counts as busy until processed
+                                the held beat counts as busy until processed,
+                                that cycle included
 Commands, B0 waiting            a wait counts every cycle asked and not
                                 granted, r+1 included, and the update wins when
                                 the count is 4

@@ -633,7 +633,7 @@ any figure:
   settle this.
 * B0's 16-cycle update bound is measured on commands whose beats come at
   full rate. Commands slowed by their source or held behind an error
-  response are not timed (eco/README.rst).
+  response are outside the bound, as doc/interface.rst (Update latency) says.
 * B0's issue loop keeps 73 ps at SS (run 15) against A0's 171 ps (run 12),
   and rests on 288 of A0's loop cells swapped to SLVT by the ECO. Its worst
   path starts at the engine's header registers, whose bank decode changes

@@ -226,8 +226,9 @@ Known weaknesses
   lookup latency requirement. doc/model_check.rst notes that the
   specification does not say whether an update counts as a bank conflict.
   The testbench checks these lookups against the model only.
-* A command that is slowed down by its source or held behind an error
-  response is not timed, so the 16-cycle bound is checked on full-rate
-  packets only.
+* The 16-cycle bound is checked on full-rate packets only. Commands slowed
+  down by their source or held behind an error response are outside it, as
+  doc/interface.rst (Update latency) says, and the testbench does not time
+  them.
 * The testbench now has twelve runs, sign-off's maximum, so a new test must
   go into an existing run.
