@@ -210,6 +210,26 @@ signoff-r64: $(R64_FROZEN_START)
 	$(SUBMAKE) r64-checks || status=1; \
 	exit $$status
 
+# The issue loop's own check on the seven routed databases, with the clock tree propagated and the wires
+# extracted, and its bad cases on each (A0, which has no flag register, leaves out the engine's read request).
+# Each level's sign-off runs check-loop with its other checks; this target gives the seven side by side.
+LOOP_LEVELS = a0 b0 g1 lp cp c0 r64
+loop_checks_a0 = LOOP_STAGE=final LOOP_FLAG='^engine\.asking_read\M'
+loop_checks_b0 = $(B0_CHECKS)
+loop_checks_g1 = $(G1_CHECKS)
+loop_checks_lp = $(LP_CHECKS)
+loop_checks_cp = $(CP_CHECKS)
+loop_checks_c0 = $(C0_CHECKS)
+loop_checks_r64 = $(R64_CHECKS)
+.PHONY: check-loops check-loops-bad
+check-loops: c0-src
+	@status=0; $(foreach level,$(LOOP_LEVELS),echo "check-loop $(level):"; \
+	  $(SUBMAKE) --no-print-directory check-loop $(loop_checks_$(level)) || status=1;) exit $$status
+
+check-loops-bad: c0-src
+	@status=0; $(foreach level,$(LOOP_LEVELS),echo "check-loop-bad $(level):"; \
+	  $(SUBMAKE) --no-print-directory check-loop-bad $(loop_checks_$(level)) || status=1;) exit $$status
+
 # Digests of the routed layouts' DEF and netlist files as released: release-digests writes
 # runs/release.sha256 from a release run's build folder, and release-check compares a rebuild with it.
 RELEASE_FILES = $(foreach dir,$(PNR_DIR) $(B0_PNR_DIR) $(G1_PNR_DIR) $(LP_PNR_DIR) $(CP_PNR_DIR) $(C0_PNR_DIR) $(R64_PNR_DIR),\

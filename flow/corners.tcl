@@ -81,9 +81,11 @@ proc connect_supplies {} {
   global_connect
 }
 
-# The SDC moves the port budgets to the registers' mean arrival once the tree is built.
-proc load_timing {{tree_built 1}} {
+# The SDC moves the port budgets to the registers' mean arrival once the tree is built. The layout stages
+# leave the SRAMs' check derate out, as the SDC says; a stage that repairs what sign-off timed passes 1.
+proc load_timing {{tree_built 1} {sram_check_derate 0}} {
   set ::clock_tree_built $tree_built
+  set ::sram_check_derate $sram_check_derate
   read_sdc $::env(PNR_SDC)
   source $::platform_dir/setRC.tcl
   # The kit gives M8 and M9 no resistance, which stops power grid analysis.

@@ -28,7 +28,9 @@ proc connect_supplies {} {
   global_connect
 }
 
-proc load_timing {} {
+# The layout stages leave the SRAMs' check derate out, as the SDC says; a check that only times passes 1.
+proc load_timing {{sram_check_derate 0}} {
+  set ::sram_check_derate $sram_check_derate
   read_sdc $::env(PNR_SDC)
   source $::platform_dir/setRC.tcl
   # The kit gives M8 and M9 no resistance, which stops power grid analysis.

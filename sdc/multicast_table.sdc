@@ -56,10 +56,27 @@ set_load 10 [get_ports -filter "direction == output" config_*]
 # On-chip variation
 set_timing_derate -early -cell_delay -net_delay 0.95
 set_timing_derate -late -cell_delay -net_delay 1.05
-# The SRAMs have a typical view only, so their delays get twice the margin. The pattern takes whichever
-# of the kit's SRAMs the level uses.
+# The SRAMs have a typical view only, so their delays get twice the margin, and their setup and hold checks
+# 10% more than the view gives: 55 ps for the view's 50, so that with the 8 ps uncertainty an SRAM input needs
+# 63 ps of hold, and its setup check is 55 ps. The pattern takes whichever of the kit's SRAMs the level uses.
+# Sign-off, the hand-off views and the project's own timing checks read the check derate. The layout stages
+# that built the seven released layouts set ::sram_check_derate to 0 and leave it out, as when those layouts
+# were built, so that they rebuild to their released digests; a stage that repairs what sign-off timed reads
+# it.
+if {[info exists ::sram_check_derate]} {
+    set sram_check_derate $::sram_check_derate
+} else {
+    set sram_check_derate 1
+}
+if {$sram_check_derate ni {0 1}} {
+    error "multicast_table.sdc: ::sram_check_derate '$sram_check_derate' is neither 0 nor 1"
+}
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_*]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_*]
+if {$sram_check_derate} {
+    set_timing_derate -early -cell_check 1.10 [get_lib_cells */fakeram_*]
+    set_timing_derate -late -cell_check 1.10 [get_lib_cells */fakeram_*]
+}
 
 # Port budgets, counted from the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl
