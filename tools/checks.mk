@@ -153,15 +153,27 @@ check-tree-bad:
 	sort tests/cases/bad_clock_tree.expect | diff - $(CHECKS_DIR)/bad/check-tree-bad.failed \
 	  && echo "check-tree-bad: failed as expected"
 
-# Issue loop slack, timed by laypnr in a folder of its own so that the layout's reports stay as they are
-$(CHECKS_DIR)/loop/reports/loop_slack.txt: $(PNR_DIR)/$(LOOP_STAGE).odb flow/loop_slack.tcl
-	@mkdir -p $(CHECKS_DIR)/loop/reports
-	ln -sf $(abspath $(PNR_DIR)/$(LOOP_STAGE).odb) $(CHECKS_DIR)/loop/$(LOOP_STAGE).odb
-	LOOP_STAGE=$(LOOP_STAGE) PNR_DIR=$(CHECKS_DIR)/loop PNR_SDC=$(PNR_SDC) $(pnr_env) $(pnr_command) flow/loop_slack.tcl \
-	    > $(CHECKS_DIR)/loop/loop_slack.log 2>&1 || { tail -n 20 $(CHECKS_DIR)/loop/loop_slack.log; exit 1; }
+# Issue loop slack, timed by laypnr in a folder of its own so that the layout's reports stay as they are.
+# loop_timing: folder, registers to leave out of the start set (the bad case only)
+define loop_timing
+	@mkdir -p $(1)/reports
+	ln -sf $(abspath $(PNR_DIR)/$(LOOP_STAGE).odb) $(1)/$(LOOP_STAGE).odb
+	LOOP_STAGE=$(LOOP_STAGE) LOOP_LEAVE_OUT='$(2)' PNR_DIR=$(1) PNR_SDC=$(PNR_SDC) $(pnr_env) $(pnr_command) \
+	    flow/loop_slack.tcl > $(1)/loop_slack.log 2>&1 || { tail -n 20 $(1)/loop_slack.log; exit 1; }
+endef
+
+$(CHECKS_DIR)/loop/reports/loop_slack.txt: $(PNR_DIR)/$(LOOP_STAGE).odb flow/loop_slack.tcl flow/setup.tcl $(PNR_SDC)
+	$(call loop_timing,$(CHECKS_DIR)/loop,)
 
 check-loop: $(CHECKS_DIR)/loop/reports/loop_slack.txt
 	@$(PYTHON) scripts/loop_slack.py $< --min-slack $(LOOP_MARGIN)
 
+# Two bad cases: a margin that no layout meets, and the stepping's flag register, LOOP_FLAG, left out of the
+# start set, which the check must name. B0's flag is the update age, C0's the urgent flag; A0 has neither, so
+# its bad case is run with LOOP_FLAG naming the engine's read request.
+LOOP_FLAG ?= ^engine\.(urgent|age)\M
 check-loop-bad: $(CHECKS_DIR)/loop/reports/loop_slack.txt
 	$(call expect_fail,check-loop-bad,FAIL loop,$(PYTHON) scripts/loop_slack.py $< --min-slack 1000)
+	$(call loop_timing,$(CHECKS_DIR)/loop_bad,$(LOOP_FLAG))
+	$(call expect_fail,check-loop-flag-bad,is not in the start set,$(PYTHON) scripts/loop_slack.py \
+	    $(CHECKS_DIR)/loop_bad/reports/loop_slack.txt --min-slack $(LOOP_MARGIN))
