@@ -1,8 +1,9 @@
 Multicast group table: checks
 =============================
 
-The multicast group table has six signed-off designs: stepping A0, stepping
-B0, three full layouts of B0's RTL, and stepping C0. Sign-off judges each of them on its
+The multicast group table has seven signed-off designs: stepping A0, stepping
+B0, three full layouts of B0's RTL, stepping C0, and C0 with two 256x64 SRAMs
+a bank. Sign-off judges each of them on its
 own configuration in signoff/ and leaves a few items to the project, which
 checks them with its own scripts. CI runs the part of both that needs no
 routed layout.
@@ -33,6 +34,9 @@ These are the times that CI took on this machine:
 ========== =========== ======================================================
 Commit     Time        Conditions
 ========== =========== ======================================================
+8cb3c07    21 minutes  clean checkout, empty HOME, with the SRAM check derate
+                       and the new loop check, and with run 83's sign-off
+                       running beside it
 d6cde94    14 minutes  clean checkout, empty HOME, machine otherwise idle,
                        after release 1.5
 2ace5b7    19 minutes  clean checkout, empty HOME, with the age-wrap proof by
@@ -76,8 +80,13 @@ Target              Check                                     Broken input
                     one tap per pair channel on the centre
                     line, each SRAM on its gates' leaf net
                     below its own pair's tap
-``check-loop``      issue loop slack at least +30 ps, B0's    a margin of +1000 ps
-                    hold term included
+``check-loop``      issue loop slack at least +30 ps, from    a margin of +1000 ps; the
+                    the loop's registers and every register   stepping's flag register
+                    that drives the bank switches (the fan-   (``LOOP_FLAG``: C0's urgent
+                    in of their registers, so B0's age and    flag, B0's age, A0's read
+                    C0's urgent flag included), with the      request) left out of the
+                    propagated clock from the tree on and     start set, which the check must
+                    extracted wires on a routed stage         name
 =================== ========================================= =================================
 
 The checks use the layout as it is built and never start the flow, so ``make
@@ -85,8 +94,10 @@ pnr`` and ``make build/pnr/place.v`` must come first. The scan check reads
 ``build/pnr/place.v`` unless ``SCAN_NETLIST`` names another netlist, such as
 the routed one.
 
-``make signoff`` runs the checks on all six routed designs, and the loop
-check runs on each routed database (``LOOP_STAGE=final``):
+``make signoff`` runs the checks on all seven routed designs, and the loop
+check runs on each routed database (``LOOP_STAGE=final``); ``make
+check-loops`` runs the loop check alone on all seven, and ``make
+check-loops-bad`` its two bad cases on each:
 
 ================== ============================ ======================================
 Design             Inputs                       Target
@@ -105,6 +116,9 @@ Derivative outline ``CP_CHECKS``                ``make cp-checks``, and ``make
                    build/b0_compact
 C0                 ``C0_CHECKS`` (Makefile),    ``make c0-checks``, from ``make
                    C0's RTL and folders         signoff-c0``
+C0, two 256x64     ``R64_CHECKS``               ``make r64-checks``
+SRAMs a bank       (tools/ram64.mk) in
+                   build/c0_ram64
 ================== ============================ ======================================
 
 Other checks and proofs
@@ -142,8 +156,10 @@ Target                       What it checks
                              32 SRAMs where the plan puts them (33 items,
                              PASS on run 69; ``r64-check-bad`` fails on 6)
 ``make r64-sram-hold``       hold at FF into every input of that level's 32
-                             SRAMs, from the routed netlist and sign-off's
-                             FF parasitics, written to
+                             SRAMs, against the SDC's 63 ps (the view's
+                             50 ps check with its 10% derate, and the 8 ps
+                             uncertainty), from the routed netlist and
+                             sign-off's FF parasitics, written to
                              runs/11_c0_ram64_sram_hold.txt (``-bad``: a
                              netlist without the named SRAM fails)
 ``make r64-frozen-pins``     that level's outline and all 1,949 pins against

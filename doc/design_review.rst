@@ -93,7 +93,7 @@ cases of that review that showed no fault.
      - SRAM input hold not budgeted: 63 ps needed against about 50 ps from a nearby flop, on 2,208 pins
      - medium
      - SRAM and its launching flops on one leaf buffer, RVT launch flops, hold buffers budgeted
-     - Sign-off hold at the fast corner, cell count after repair
+     - Sign-off hold at the fast corner, cell count after repair; each level's SRAM inputs against the 63 ps with the SRAMs' check derate (runs 80 to 86, runs/12_sram_check_loop.rst)
    * - B4
      - Floorplan regions overfill the outline (a 20 um column plus 8 x 55 um places is 460 um in 440 um)
      - medium
@@ -193,7 +193,7 @@ cases of that review that showed no fault.
      - A hold cell on the urgent flag's net would delay all sixteen branches and the loop at SS, and the plan gave no figure for that leg
      - medium
      - The run record lists every cell that the patch and its repair add with what each drives, and times the loop on the routed database and at sign-off
-     - runs/10_eco_c0.rst, ``make check-loop`` on C0, sign-off of C0
+     - runs/10_eco_c0.rst, ``make check-loop`` on C0 (the urgent flag's paths in its start set, with the propagated clock, from run 85: +58.9 ps), sign-off of C0
    * - C8
      - The urgent register placed beside the flag's subtree would stretch its clock leaf and move the clock of every register on it
      - medium
@@ -263,7 +263,7 @@ cases of that review that showed no fault.
      - The grant register to SRAM hold margin was C0's +27.6 ps at FF, measured on A0's tree with a BUFx24 leaf for each SRAM and two gates; here each address net drives two SRAM pins and each SRAM has a BUFx8 leaf of its own
      - medium
      - The hold slack into every SRAM's address and enable pins is read on this level's tree
-     - Sign-off's hold at FF (runs 71 and 72); every input of all 32 SRAMs timed at FF by ``make r64-sram-hold`` (worst +34.0 ps, runs/11_c0_ram64.rst)
+     - Sign-off's hold at FF (runs 71 and 72); every input of all 32 SRAMs timed at FF by ``make r64-sram-hold`` against 63 ps with the SRAM check derate (worst +29.0 ps, run 86, runs/11_c0_ram64.rst)
    * - M3
      - The read pins of bits 64 to 127 were said to move up 42 um; the upper SRAM's read pins sit at 83.4 to 101.5 um against B0's 59.5 to 77.7 um, 24 um higher
      - low

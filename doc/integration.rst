@@ -392,8 +392,10 @@ are estimates:
 * the SRAM power, 2.55 mW from the view at 900 MHz plus 1.5 mW added at
   sign-off for each SRAM, about 65 mW of the 80.9 mW,
 * the IR drop, which follows from that power,
-* the SRAM delays at SS and FF, which are the typical ones with 10% derates,
-  and so every internal path into or out of an SRAM.
+* the SRAM delays and setup and hold checks at SS and FF, which are the
+  typical ones with 10% derates (55 ps checks for the view's 50, in the SDC
+  and in the hand-off SDC), and so every internal path into or out of an
+  SRAM.
 
 The port paths start and end at registers, so the port budgets and the port
 arcs of the block's Liberty models do not depend on the SRAM view. The models'

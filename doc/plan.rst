@@ -262,7 +262,13 @@ parts (flow/cts.tcl):
   registers), so that the SRAM is clocked on the very leaf of those registers,
   one gate and one branch ahead of them. That gives its inputs most of the
   63 ps of hold that they need (50 ps in the view, plus its 10% derate and the
-  8 ps uncertainty). The other 11 launching registers, the bank's grant (row,
+  8 ps uncertainty). The SDC gives the SRAMs' setup and hold checks that
+  derate, and sign-off, the hand-off views and the own timing checks read it.
+  The layout stages leave it out, as when the seven layouts were built, so
+  that they rebuild to their released digests, and so they repaired the SRAM
+  inputs against 58 ps; sign-off then finds every SRAM input with +22.4 to
+  +29.0 ps of hold to spare against 63 ps (runs 80 to 86,
+  runs/12_sram_check_loop.rst). The other 11 launching registers, the bank's grant (row,
   valid and write), stay on the tree: they end the issue loop, and on the leaf
   net they would be clocked ahead of the registers they are timed against.
   SRAM clocks are never gated. The leaf buffer of a bank hangs below the tap of
@@ -792,8 +798,8 @@ Issue loop
 ~~~~~~~~~~
 
 The loop runs from a lane head through the switch cluster and back. Run 40
-read +84.5 ps at sign-off and +96.8 ps on its routed database
-(``make check-loop``). The cluster stays in the middle and the longest lane
+read +84.5 ps at sign-off, and its routed database reads +68.1 ps in
+``make check-loop`` with the propagated clock and extracted wires (run 83). The cluster stays in the middle and the longest lane
 to cluster distance falls from about 190 um to about 160 um, which is worth
 about 17 to 25 ps over both ways of the loop at SS. Seeding cost A0's loop
 29.7 ps at global route in run 13, even with the lane heads free, so we

@@ -10,6 +10,15 @@ Release 1.5 (commit 286e052, runs 73 to 79) holds all seven designs, release
 to 24) A0, B0 and the grade, and release 1.0 (636b3c6, runs 16 and 17) A0
 and B0.
 
+Releases 1.0 to 1.5 timed the SRAMs' setup and hold checks without a derate
+(58 ps of hold at an SRAM input), and their own issue loop check timed the
+routed database with an ideal clock on placement estimates, from start
+registers taken by name, which left out C0's urgent flag. Runs 80 to 86
+timed the same layouts, byte for byte, again with the SRAM check derate (63
+ps) and the loop check as it now runs (runs/12_sram_check_loop.rst), and
+the own loop rows of the tables below give that check's figures; those runs
+were sign-offs with ``--record``, not with the release bars.
+
 Release 1.5
 -----------
 
@@ -97,7 +106,7 @@ Figure                                    New layout    C0            Two 256x64
 ========================================= ============= ============= =============
 Setup slack, func, SS                     +84.5 ps      +72.9 ps      +54.2 ps
 Hold slack, FF                            +20.4 ps      +13.2 ps      +14.8 ps
-Issue loop slack, own check (final)       +96.8 ps      +94.5 ps      +76.0 ps
+Issue loop slack, own check (final)       +68.1 ps      +58.9 ps      +42.0 ps
 Power at the workload                     79.3 mW       81.0 mW       145.3 mW
   of which SRAMs                          65.8 mW       65.9 mW       131.0 mW
 Static IR drop, worst rail                1.01%         1.13%         1.71%
@@ -325,7 +334,7 @@ Utilization after layout                  50.1%         49.4%         57.9%
 Setup slack, func, SS                     +73.1 ps      +84.5 ps      +97.9 ps
 Hold slack, FF                            +13.3 ps      +20.4 ps      +20.2 ps
 Issue loop slack, SS, sign-off            +73.1 ps      +84.5 ps      +130.0 ps
-Issue loop slack, own check (final)       +94.5 ps      +96.8 ps      +177.4 ps
+Issue loop slack, own check (final)       +59.0 ps      +68.1 ps      +121.1 ps
 Port register skew, SS (limit 55 ps)      39.6 ps       44.0 ps       38.5 ps
 Power at the workload (goal 79.5)         80.96 mW      79.31 mW      79.24 mW
 Standard cell area (goal 7,150)           7,611.9 um2   6,940.6 um2   7,019.3 um2
@@ -441,7 +450,7 @@ Figure                                    B0            New layout
 ========================================= ============= =============
 Setup slack, func, SS                     +73.1 ps      +84.5 ps
 Issue loop slack, SS, sign-off            +73.1 ps      +84.5 ps
-Issue loop slack, own check (final)       +94.5 ps      +96.8 ps
+Issue loop slack, own check (final)       +59.0 ps      +68.1 ps
 Hold slack, FF                            +13.3 ps      +20.4 ps
 Power at the workload (goal 79.5)         80.96 mW      79.31 mW
 Standard cell area (goal 7,150)           7,611.9 um2   6,940.6 um2

@@ -152,8 +152,11 @@ the routed B0 netlist equal to B0's RTL with the scan enable low
 (``make b0-equiv-layout``, EQUIVALENT), and ``make checks`` passed on B0's
 routed design, the scan shift through all 16 chains among them. Its loop check now starts paths at the hold
 term's registers too (the age, the header's bank bits and the grant
-registers), and reads +94.5 ps for B0 on the final database with placement
-estimates, where A0's placed layout reads +125.9 ps as before. A first proof run compared the routed B0
+registers), and read +94.5 ps for B0 on the final database with placement
+estimates, where A0's placed layout reads +125.9 ps as before. That check
+timed the final database with an ideal clock and took its start registers by
+name; as it now runs (propagated clock, extracted wires, every register that
+drives the switches) it reads +59.0 ps for B0 (run 81, runs/12_sram_check_loop.rst). A first proof run compared the routed B0
 netlist against A0's sources, because the make call had left the RTL list at
 its default, and so failed. ``b0-equiv-layout`` now sets it.
 

@@ -145,7 +145,8 @@ the routed netlist equal to B0's RTL with the scan enable low
 (``make g1-equiv-layout``, EQUIVALENT, 25 s), ``make g1-checks`` passed (scan
 shift through all 16 chains, reset, latency, SLVT 1.5%, port register skew,
 clock tree, and the issue loop at +123.1 ps on the final database with
-placement estimates), and ``make handoff-b0_1ghz`` wrote and read back the
+placement estimates and an ideal clock; +61.0 ps with the propagated clock
+and extracted wires, run 82), and ``make handoff-b0_1ghz`` wrote and read back the
 grade's views (insertion 315.8, 235.3 and 190.5 ps at SS, TT and FF).
 
 .. image:: 07_grade_1ghz.png
@@ -175,6 +176,8 @@ those of runs 16 (A0), 17 (B0) and 21 (the grade), so the changes to the SDC
 and the flow since release 1.0 left A0 and B0 as they were; the GDS files
 were equal but for the dates that their writer stamps (scripts/gds_compare.py).
 Every own check passed on all three, with the loop check on each routed
-database: +201.5 ps (A0), +94.5 ps (B0) and +123.1 ps (grade, at 1.0 ns).
+database: +201.5 ps (A0), +94.5 ps (B0) and +123.1 ps (grade, at 1.0 ns),
+with an ideal clock; runs/12_sram_check_loop.rst gives the check as it now
+runs (+163.4, +59.0 and +61.0 ps, runs 80 to 82).
 The checkout stood outside the project's folder, where sign-off finds no
 locked copy, so its lock check was not applicable there.

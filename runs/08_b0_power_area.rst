@@ -204,7 +204,8 @@ the routed netlist equal to B0's RTL with the scan enable low (EQUIVALENT),
 ``make lp-checks`` passed (scan shift through all 16 chains, reset, latency,
 SLVT 0.4%, every port register within 55 ps of the mean, worst 44.3 ps at SS,
 the clock tree, and the issue loop at +96.8 ps on the final database with
-placement estimates), and ``make handoff-b0_lp`` wrote and read back the
+placement estimates and an ideal clock; +68.1 ps with the propagated clock
+and extracted wires, run 83), and ``make handoff-b0_lp`` wrote and read back the
 views (insertion 316.2, 233.7 and 187.7 ps at SS, TT and FF; read-back hold
 +39.5, +27.5 and +13.0 ps).
 
@@ -245,7 +246,8 @@ layout is compared by its figures only. ``runs/release.sha256`` (``make
 release-digests``) now holds the digests of all four layouts' DEF and netlist
 files from this checkout. Both equivalence proofs gave EQUIVALENT with the
 scan enable low, and the own checks passed on all four (loop on the routed
-database: A0 +201.5 ps, B0 +94.5 ps, grade +123.1 ps at 1.0 ns, new layout
-+96.8 ps). ``make handoff`` in the same checkout then wrote and read back
+database, with an ideal clock: A0 +201.5 ps, B0 +94.5 ps, grade +123.1 ps at
+1.0 ns, new layout +96.8 ps; runs/12_sram_check_loop.rst gives the check as
+it now runs). ``make handoff`` in the same checkout then wrote and read back
 the views of all four; the new layout's read-back hold was +39.5, +27.5 and
 +13.0 ps at SS, TT and FF, as on run 40.

@@ -221,7 +221,7 @@ Utilization, cells and SRAMs       50.1%         49.4%         57.9%
 Setup slack, func, SS              +73.1 ps      +84.5 ps      +97.9 ps
 Hold slack, FF                     +13.3 ps      +20.4 ps      +20.2 ps
 Issue loop, sign-off, SS           +73.1 ps      +84.5 ps      +130.0 ps
-Issue loop, own check (final)      +94.5 ps      +96.8 ps      +177.4 ps
+Issue loop, own check (final)      +59.0 ps      +68.1 ps      +121.1 ps
 Port register skew, SS             39.6 ps       44.0 ps       38.5 ps
 Power at the workload (goal 79.5)  80.96 mW      79.31 mW      79.24 mW
 Cell area (goal 7,150 um2)         7,611.9 um2   6,940.6 um2   7,019.3 um2
@@ -229,6 +229,11 @@ Static IR drop                     1.13%         1.01%         1.44%
 SLVT share                         1.5%          0.4%          1.1%
 Wire length (sign-off)             1.18 m        1.18 m        1.13 m
 ================================== ============= ============= =============
+
+The own loop check's row is the check as it now runs, with the propagated
+clock, extracted wires and every register that drives the bank switches (runs
+81, 83 and 84, runs/12_sram_check_loop.rst); as run for this record it read
++94.5, +96.8 and +177.4 ps.
 
 Power by group (``scripts/power_groups.py``), in mW:
 
@@ -295,7 +300,8 @@ routed netlist equal to B0's RTL with the scan enable low (EQUIVALENT),
 ``make cp-checks`` passed (scan shift through all 16 chains, reset,
 latency, SLVT 1.1%, every port register within 55 ps of the mean, the
 clock tree with all eight taps on the centre line, and the issue loop at
-+177.4 ps on the final database with placement estimates), ``make
++177.4 ps on the final database with placement estimates and an ideal clock;
++121.1 ps with the propagated clock and extracted wires, run 84), ``make
 cp-check`` passed every floorplan item with B0's pin order on each edge and
 ``make cp-check-bad`` failed on its broken floorplan as it should, and
 ``make handoff-b0_compact`` wrote and read back the views (insertion 277.4,
@@ -347,7 +353,8 @@ runs/signoff.csv holds. In the same lane the routed netlist was proved equal
 to B0's RTL (EQUIVALENT), and the own checks passed: every floorplan item
 with B0's pin order on each edge, scan shift through all 16 chains, reset,
 latency, SLVT 1.1%, port register skew, the tree with all eight taps on the
-centre line, and the loop at +177.4 ps. ``make handoff-b0_compact`` in that
+centre line, and the loop at +177.4 ps (ideal clock; +121.1 ps as the check
+now runs). ``make handoff-b0_compact`` in that
 checkout read back hold of +43.0, +27.6 and +9.6 ps at SS, TT and FF, as on
 run 54. ``make release-digests`` there added the level's two digests to
 runs/release.sha256 (doc/release.rst, Release 1.3).

@@ -68,7 +68,7 @@ Figure                                    B0 (run 15)     C0 (run 60)
 ========================================= =============== ===============
 Setup slack, func, SS                     +73.1 ps        +72.9 ps
 Issue loop slack, SS (sign-off)           +73.1 ps        +72.9 ps
-Issue loop slack, own check               +94.5 ps        +94.5 ps
+Issue loop slack, own check               +59.0 ps        +58.9 ps
 Hold slack, FF                            +13.3 ps        +13.2 ps
 Port register skew (limit 55)             39.6 ps         39.6 ps
 Clock latency / skew, SS                  312 / 72 ps     312 / 72 ps
@@ -83,6 +83,11 @@ Mutants caught, all / control             29 of 30 /      30 of 30 /
                                           20 of 20 (run   20 of 20
                                           56)
 ========================================= =============== ===============
+
+The own loop check's row is the check as it now runs, with the propagated
+clock, extracted wires and every register that drives the bank switches, C0's
+urgent flag among them (runs 81 and 85, runs/12_sram_check_loop.rst); as run
+for this record it read +94.5 ps for both.
 
 The worst setup path is B0's, from the engine's ``header_group`` registers
 through the bank decode and the hold gates into a switch's pointer, and it is
@@ -158,7 +163,9 @@ NOT-EQUIVALENT, with the four new registers unpaired. ``make c0-checks``
 passed on the routed design: scan shift through all 16 chains (8,535 flops,
 the longest chain 534), reset from an unknown state, lookup latency, SLVT
 1.5%, port register skew at both corners, the clock tree, and the loop on
-the routed database (+94.5 ps). ``make handoff-c0`` wrote C0's views and read
+the routed database (+94.5 ps with an ideal clock and start registers by
+name, which left out C0's urgent flag; +58.9 ps as the check now runs, run
+85, runs/12_sram_check_loop.rst). ``make handoff-c0`` wrote C0's views and read
 them back (PASS): hold at FF +4.4 ps on the views' own SDC, against +13.2 ps
 at sign-off, the same gap as B0's (doc/integration.rst).
 

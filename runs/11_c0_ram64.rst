@@ -131,7 +131,7 @@ Figure                                        B0 new layout C0            Two 25
 ============================================= ============= ============= =============
 Setup slack, func, SS                         +84.5 ps      +72.9 ps      +54.2 ps
 Issue loop, sign-off (worst path of block)    +84.5 ps      +72.9 ps      +54.2 ps
-Issue loop, own check on the final database   +96.8 ps      +94.5 ps      +76.0 ps
+Issue loop, own check on the final database   +68.1 ps      +58.9 ps      +42.0 ps
 Hold slack, FF                                +20.4 ps      +13.2 ps      +14.8 ps
 Setup slack, shift, SS                        +4.55 ns      +4.62 ns      +4.59 ns
 Port register skew (limit 55)                 44.0 ps       39.6 ps       39.1 ps
@@ -148,6 +148,11 @@ Wire, response crossbar (routed)              285.8 mm      278.0 mm      239.3 
 Lookups per cycle, workload (goal 5.5)        5.593         5.593         5.593
 Worst update latency at threshold 4 (goal 16) 14            14            14
 ============================================= ============= ============= =============
+
+The own loop check's row is the check as it now runs, with the propagated
+clock, extracted wires and every register that drives the bank switches, the
+urgent flag among them (runs 83, 85 and 86, runs/12_sram_check_loop.rst); as
+run for this record it read +96.8, +94.5 and +76.0 ps.
 
 The worst path is the issue loop, as in C0::
 
@@ -198,14 +203,18 @@ Hold at the SRAMs' inputs (review row M2): ``make r64-sram-hold``
 (scripts/sram_hold.tcl, OpenSTA at FF in func mode on run 69's routed
 netlist with the FF parasitics of run 72's sign-off folder) times all 74
 inputs but the clock of each of the 32 SRAMs and writes the worst of each
-SRAM to runs/11_c0_ram64_sram_hold.txt. The worst is +34.0 ps, at
+SRAM to runs/11_c0_ram64_sram_hold.txt. Against the 63 ps that the SDC now
+requires (the SRAM check derate, runs/12_sram_check_loop.rst; the table was
+rewritten from run 86's sign-off folder) the worst is +29.0 ps, at
 ``bank[15].bank.sram.low/we_in`` from the switch's ``grant_write``, then
-+34.5 ps at ``bank[4].bank.sram.high/addr_in[6]`` from ``grant_row[6]``;
-the best SRAM's worst is +74.3 ps and the median +57.9 ps. The worst pin is
++29.5 ps at ``bank[4].bank.sram.high/addr_in[6]`` from ``grant_row[6]``;
+the best SRAM's worst is +69.3 ps and the median +53.4 ps, each 5.0 ps below
+the figure against the 58 ps of runs 71 and 72. The worst pin is
 an address pin in 14 SRAMs, a write enable in 8, a write data pin in 8 and
 the chip enable in 2. Each of the 32 figures equals, to 0.1 ps, the worst
-SRAM-input hold slack in sign-off's own per-endpoint table of run 72
-(timing/func/FF/sta.tsv), and C0's worst was +27.6 ps (run 60). An earlier
+SRAM-input hold slack in sign-off's own per-endpoint table of run 86
+(timing/func/FF/sta.tsv), and C0's worst is +22.6 ps (run 85; +27.6 ps
+against 58 ps in run 60). An earlier
 version of this record quoted +127.1 ps from sign-off's report of its worst
 paths, which lists only 14 of the SRAMs; that figure was not the worst.
 ``make r64-sram-hold-bad`` names the 256x128 SRAM, of which the netlist has
@@ -238,7 +247,9 @@ proved the routed netlist equal to the level's RTL with the scan enable low
 8,535 flops, the longest chain 534; reset from an unknown state; lookup
 latency; SLVT 0.6%; every port register within 55 ps of the mean at both
 corners; the clock tree with 8 taps on the centre line and every SRAM on its
-gates' leaf buffer below its pair's tap; the loop at +76.0 ps); ``make
+gates' leaf buffer below its pair's tap; the loop at +76.0 ps with an ideal
+clock and start registers by name, +42.0 ps as the check now runs, run 86);
+``make
 r64-check`` (the floorplan, 33 items) passed and ``make r64-check-bad``
 failed on its bad input as it should; ``make handoff-c0_ram64`` wrote the
 views and read them back (PASS: hold at FF +6.2 ps and at TT +12.3 ps on the

@@ -6,7 +6,7 @@ corner (0.63 V, 100 C) in ps, and hold is at FF for the sign-off runs.
 Placement runs use ideal clocks and estimated wires, so their hold figure is
 only a first look. Overflow is global routing's, in tracks, and DRC counts
 the markers beyond those that stock blocks show. runs/signoff.csv holds the
-figures that sign-off recorded for runs 12, 15, 21, 40, 54, 60, 70, 71 and 72. Runs 18 to 21 are the
+figures that sign-off recorded for runs 12, 15, 21, 40, 54, 60, 70, 71 and 72, which runs 80 to 86 recorded again unchanged. Runs 18 to 21 are the
 1.0 GHz grade of B0, timed at 1.0 ns; their global-route figures are in
 runs/07_grade_1ghz.rst. Runs 25 to 40 are the new layout of B0 for power and
 area, and runs 41 to 44 are release 1.2; the rows here are the runs that decided something, flow figures for the
@@ -23,7 +23,10 @@ route, run 69 the adopted layout, run 70 C0's bench figures recorded again
 with the new bench runs (``signoff run --only bench --record``), and runs 71
 and 72 the level's sign-off with ``--record``, run 72 with the frozen check's
 start as a database. Runs 73 to 79 are release 1.5 (doc/release.rst) on the
-same files as runs 12, 15, 21, 40, 54, 60 and 72. Runs 45 to 48 ran on the files that
+same files as runs 12, 15, 21, 40, 54, 60 and 72. Runs 80 to 86 are the seven
+sign-offs with ``--record`` on the same files again, with the SRAMs' setup
+and hold checks derated and the issue loop check as it now runs
+(runs/12_sram_check_loop.rst). Runs 45 to 48 ran on the files that
 were then committed as 33ea5de, with the settings that their rows name. Each record is in the file named in
 the last column.
 
@@ -760,3 +763,73 @@ the last column.
      - 0
      - 6,942 in cells
      - :doc:`11_c0_ram64`
+   * - 80
+     - 8cb3c07
+     - A0 sign-off with the SRAM check derate, ``--record`` (GDS)
+     - +134
+     - 0
+     - +13.6
+     - 28
+     - 0
+     - 30,030
+     - :doc:`12_sram_check_loop`
+   * - 81
+     - 8cb3c07
+     - B0 sign-off with the SRAM check derate, ``--record`` (GDS)
+     - +73.1
+     - 0
+     - +13.3
+     - n/a
+     - 0
+     - 30,084
+     - :doc:`12_sram_check_loop`
+   * - 82
+     - 8cb3c07
+     - grade sign-off with the SRAM check derate, ``--record`` (GDS)
+     - +26.2
+     - 0
+     - +14.8
+     - 25
+     - 0
+     - 29,934
+     - :doc:`12_sram_check_loop`
+   * - 83
+     - 8cb3c07
+     - new layout sign-off with the SRAM check derate, ``--record`` (GDS)
+     - +84.5
+     - 0
+     - +20.4
+     - 44
+     - 0
+     - 6,941 in cells
+     - :doc:`12_sram_check_loop`
+   * - 84
+     - 8cb3c07
+     - derivative sign-off with the SRAM check derate, ``--record`` (GDS)
+     - +97.9
+     - 0
+     - +20.2
+     - 24
+     - 0
+     - 7,019 in cells
+     - :doc:`12_sram_check_loop`
+   * - 85
+     - 8cb3c07
+     - C0 sign-off with the SRAM check derate, ``--record`` (GDS)
+     - +72.9
+     - 0
+     - +13.2
+     - n/a
+     - 0
+     - 7,619 in cells
+     - :doc:`12_sram_check_loop`
+   * - 86
+     - 8cb3c07
+     - two 256x64 a bank sign-off with the SRAM check derate, ``--record`` (GDS)
+     - +54.2
+     - 0
+     - +14.8
+     - n/a
+     - 0
+     - 6,942 in cells
+     - :doc:`12_sram_check_loop`
