@@ -799,8 +799,9 @@ Issue loop
 
 The loop runs from a lane head through the switch cluster and back. Run 40
 read +84.5 ps at sign-off, and its routed database reads +68.1 ps in
-``make check-loop`` with the propagated clock and extracted wires (run 83). The cluster stays in the middle and the longest lane
-to cluster distance falls from about 190 um to about 160 um, which is worth
+``make check-loop`` with the propagated clock and extracted wires (run
+83). The cluster stays in the middle and the longest lane to cluster
+distance falls from about 190 um to about 160 um, which is worth
 about 17 to 25 ps over both ways of the loop at SS. Seeding cost A0's loop
 29.7 ps at global route in run 13, even with the lane heads free, so we
 expect +75 to +90 ps at sign-off, and the seeded and unseeded layouts are
