@@ -17,8 +17,9 @@ Until 8cb3c07 the SDC derated the SRAMs with ``set_timing_derate
 setup and hold checks. The SRAM inputs were therefore timed against the
 typical view's 50 ps checks: 58 ps of hold with the 8 ps uncertainty, not
 the 63 ps that doc/plan.rst counts. One path into
-``fakeram_256x128/addr_in[0]`` of the new layout of B0, timed on its own
-extraction at FF with the SDC read both ways:
+``fakeram_256x128/addr_in[0]`` of the new layout of B0 (run 40's layout),
+timed once by hand outside the make targets, on the layout's own extraction
+at FF with the SDC read both ways:
 
 ==================================== ================= ============ =======
 SDC                                  Library hold time Setup time   Hold
